@@ -1,0 +1,398 @@
+Kowhai-LSU design plan
+======================
+
+Kowhai-LSU is the load/store unit and 64 KB four-way L1 data cache of a media
+VLIW core, built in ASAP7 for 850 MHz (1176 ps) at the SS corner (0.63 V,
+100 C). The block has two levels: the top ``kowhai_lsu`` and the bank
+partition ``lsu_bank``, hardened once and placed four times as ``u_bank0`` to
+``u_bank3``. What the ports show is specified in the interface document; this
+plan gives how the block is built.
+
+Address map
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [31:14]
+     - tag (18 bits)
+   * - [13:6]
+     - set (256 sets)
+   * - [5:4]
+     - granule in the line, which is also the bank
+   * - [3:0]
+     - byte in the granule
+
+Every bank keeps a full copy of the tags of all four ways and compares
+locally. A tag entry is 32 bits: ``[17:0]`` tag, ``[18]`` fetched, ``[19]``
+valid, the rest zero.
+
+Pipeline
+--------
+
+Loads and stores share one pipeline of seven register stages. The four
+request buses are broadcast along the spine to every bank, and each bank
+returns one result bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - registers
+     - level
+     - logic in the cycle that ends at this edge
+   * - E1
+     - slot registers
+     - top
+     - none
+   * - E2
+     - request registers
+     - top
+     - bank decode, pass numbers, in-bundle granule compare, compare with the
+       stores of the bundle ahead, store data rotated to granule lanes
+   * - E3
+     - bank input registers
+     - bank
+     - spine wire
+   * - E4
+     - SRAM address capture, current pass registers
+     - bank
+     - lane select, pass 0 select, store merge, store-buffer compare
+   * - E5
+     - result register, pass registers
+     - bank
+     - tag compare, way select, forwarding, store-buffer write
+   * - E6
+     - return registers, side registers
+     - top
+     - spine wire, lane select from the serving bank or side register
+   * - E7
+     - load output registers
+     - top
+     - rotate to lane 0, zero disabled lanes
+
+Every pipeline register of both levels holds while the freeze is high. The
+hold is the enable of the stage's clock gate, so the freeze net drives gates
+and not flops. While the synchronized reset is asserted, every gate is open
+so that the synchronous reset acts even during a freeze.
+
+Top request stage (E1 to E2)
+----------------------------
+
+For slot ``s`` with offset ``o = addr[3:0]`` and granule ``g = addr[31:4]``:
+
+* rotated data ``rdata[8j +: 8] = wdata[8((j - o) mod 16) +: 8]`` and rotated
+  enables ``rmask[j] = be[(j - o) mod 16]``;
+* the low part uses lanes ``j >= o`` in granule ``g`` (bank ``g[1:0]``), the
+  high part lanes ``j < o`` in granule ``g + 1`` (bank ``g[1:0] + 1``);
+* a part uses its bank only if one of its lanes is enabled;
+* ``line_lo = addr[31:6]``, ``line_hi`` is the line of ``g + 1``.
+
+Pass numbers follow the rule in the interface document: per bank, loads first
+in slot order, then one pass for each distinct store granule, in the order of
+its lowest slot. The top sends each bank the pass number of every slot, the
+number of passes, and the number of store passes.
+
+The top also compares each slot's granules with the store granules of the
+bundle one stage ahead (set and granule, ``addr[13:4]``). A match sets the
+slot's forward flag, which tells the bank that the store buffer entry written
+just before its compare may hold newer bytes of its granule. The bank
+completes the check on the way, so a flag without a real match costs nothing.
+
+Bank interface
+--------------
+
+All ports of ``lsu_bank`` are on ``clk``. The reset ``rst_n`` is the
+top's synchronized core reset. Inputs marked "per bank" are wired separately
+to each instance. The others are shared by all four banks.
+
+.. list-table:: Requests, registered at E2 in the top and at E3 in the bank
+   :header-rows: 1
+
+   * - port
+     - width
+     - meaning
+   * - ``req_valid``
+     - 4
+     - per bank: slot ``s`` uses this bank
+   * - ``req_hi``
+     - 4
+     - per bank: slot ``s`` uses this bank with its high part
+   * - ``req_pass``
+     - 4 x 2
+     - per bank: pass number of slot ``s``
+   * - ``req_npass``
+     - 3
+     - per bank: number of passes (0 to 4)
+   * - ``req_nstore``
+     - 3
+     - per bank: number of store passes (0 to 4)
+   * - ``req_fwd``
+     - 4
+     - per bank: forward flag of slot ``s``
+   * - ``req_store``
+     - 4
+     - slot ``s`` is a store
+   * - ``req_offset``
+     - 4 x 4
+     - byte offset ``o`` of slot ``s``
+   * - ``req_mask``
+     - 4 x 16
+     - rotated byte enables
+   * - ``req_data``
+     - 4 x 128
+     - rotated store data
+   * - ``req_line_lo``, ``req_line_hi``
+     - 4 x 26 each
+     - line addresses of the low and high parts
+
+.. list-table:: Results and flags
+   :header-rows: 1
+
+   * - port
+     - width
+     - meaning
+   * - ``res_data``
+     - 128
+     - granule of the finished pass: E5 result register when the block is not
+       frozen, the side result in a frozen cycle
+   * - ``res_slots``
+     - 4
+     - load slots that ``res_data`` serves
+   * - ``res_side``
+     - 1
+     - ``res_data`` is a side result in this frozen cycle
+   * - ``res_hit``, ``res_set``, ``res_way``
+     - 1, 8, 2
+     - a finished pass hit this set and way, for the LRU update
+   * - ``frz_out``
+     - 1
+     - registered: the bank needs frozen cycles
+   * - ``frz_in``
+     - 4
+     - registered flags of the three other banks and of the top
+   * - ``miss_out``
+     - 1
+     - registered: the bank has a missed pass waiting
+   * - ``miss_in``
+     - 3
+     - ``miss_out`` of the three other banks
+   * - ``miss_line``
+     - 26
+     - line of the waiting missed pass
+   * - ``miss_store``
+     - 1
+     - the missed pass is a store (write-allocate)
+   * - ``miss_present``, ``miss_way``
+     - 1, 2
+     - the line is present but not fetched, in this way
+   * - ``miss_ways``
+     - 4
+     - valid bits of the set's four ways
+   * - ``sb_empty``
+     - 1
+     - the store buffer is empty
+
+.. list-table:: Miss service commands from the top, registered in the top
+   :header-rows: 1
+
+   * - port
+     - width
+     - meaning
+   * - ``cmd_op``
+     - 3
+     - ``NOP``, ``FLUSH``, ``VICTIM``, ``PREREAD``, ``TAGWRITE``, ``SWEEP``,
+       ``DONE``
+   * - ``cmd_set``, ``cmd_way``
+     - 8, 2
+     - set and way of the operation
+   * - ``cmd_tag``, ``cmd_fetched``, ``cmd_newline``
+     - 18, 1, 1
+     - tag entry to write; a new line clears the dirty bits
+   * - ``fill_valid``
+     - 1
+     - per bank: ``fill_data`` is this bank's granule of the line being
+       installed
+   * - ``fill_data``
+     - 128
+     - refill granule
+   * - ``vic_data``, ``vic_dirty``, ``vic_tag``
+     - 128, 16, 20
+     - victim granule, its byte dirty bits and its tag entry (valid, fetched,
+       tag), from the macro outputs, one cycle after ``VICTIM``
+
+Commands act as follows in each bank:
+
+* ``FLUSH``: drain entries, one a cycle, while ``cmd_op`` stays ``FLUSH``.
+  ``sb_empty`` reports the end.
+* ``VICTIM``: read data way ``cmd_way``, the dirty bits and the tags of set
+  ``cmd_set``. The outputs hold on ``vic_*`` until the next read.
+* ``PREREAD``: read data way ``cmd_way`` and the dirty bits of ``cmd_set``
+  ahead of a fill. A bank with ``fill_valid`` then writes
+  ``dirty ? old : fill_data`` byte by byte (``cmd_newline`` 0), or
+  ``fill_data`` and clear dirty bits (``cmd_newline`` 1).
+* ``TAGWRITE``: write the tag entry of ``cmd_set``, ``cmd_way`` in both tag
+  macros' copy of that way, and clear the way's dirty bits if ``cmd_newline``.
+* ``SWEEP``: write zero to both tag macros and all dirty bits of ``cmd_set``.
+* ``DONE``: one cycle; the miss service has ended and the bank may go on with
+  its waiting work.
+
+Bank operation
+--------------
+
+The bank reads its tags, all four data ways and the dirty bits of one set in a
+pass. One pass is read a cycle. The macro outputs hold until the next read; a
+write leaves them unchanged.
+
+Normal cycle. The SRAM address is pass 0 of the bundle in E3. When the block
+advances, pass 0's address and its current-pass registers (set, tag, lane
+mask, store flag, merged store data and mask, slots, forward flag, and the
+store-buffer compare) are captured at E4. In the next cycle the outputs go
+through tag compare, way select and forwarding into the E5 result register.
+
+Extra passes. When the bundle that enters E4 has ``n > 1`` passes in the bank,
+the bank sets ``frz_out`` at that edge. In frozen cycle ``k`` the bank finishes
+pass ``k - 1`` from the macro outputs as a side result (loads go to the top's
+side registers over ``res_data``, a store enters the store buffer) and reads
+pass ``k``. The last pass is left on the macro outputs and reaches E5 when the
+block advances.
+
+Store-buffer compare and forwarding. At E4 the bank registers, for each way,
+the youngest live entry with the pass's set and that way, and the entry
+written at that same edge. At E5 the pass takes, on the hit way, the entry
+written at the edge if the forward flag is set and that entry's set and way
+match, else the youngest entry found at E4, else the macro data. An entry
+holds the whole granule and the union of the byte masks of every store merged
+into it, so one entry gives all forwarded bytes.
+
+Hit rules. A load hits when its tag matches a valid way and, for a line not
+fetched, every enabled byte is dirty or in the forwarded entry's mask. A store
+hits when its tag matches. A store merges its bytes over the hit way's data
+(or the forwarded entry) and enters the buffer at the tail with set, way,
+granule and the union mask.
+
+Drains. The head entry drains in any cycle in which the data macros are not
+read and the top is not serving a miss: it writes the entry's granule to its
+way and sets the dirty bits of its mask (a masked write, no read).
+
+Forced drains. The bank counts ``T``, its entries plus the store passes of
+bundles in E4 and E5 not yet in the buffer. At each edge it sets the
+forced-drain part of ``frz_out`` when ``T`` after the edge plus the store
+passes of the bundle in E3 exceeds ``STORE_BUFFER_DEPTH``, and drains one entry
+a frozen cycle (after its own extra passes) until they fit. A bundle in E3
+enters E4 only when it fits.
+
+Misses. A load pass or store pass that misses, at E5 or as a side result, is
+held in the bank with ``miss_out`` set and its line on ``miss_line``. The bank
+stops its passes there. When the top sends ``DONE``, each bank with a waiting
+miss reads that pass again and finishes it (into the E5 result register, or
+as a side result), then reads the current pass of the bundle in E4 again,
+since the macros were used in between, and goes on with its remaining passes
+and drains. ``frz_out`` falls in the cycle whose edge captures the last read,
+so the E4 bundle's last pass is on the macro outputs when the block advances.
+In the first frozen cycle of a miss freeze the bank still finishes a side pass
+that is on its outputs, as in any freeze.
+
+Top miss service
+----------------
+
+The top's miss tracker has eight entries. When any ``miss_out`` is set it
+takes the waiting lines of all four banks (one a bank, duplicates merged),
+chooses each victim from the set's valid bits and pseudo-LRU state (3 bits a
+set in flops), and then:
+
+1. issues the reads of the lines to fetch, back to back, ``ARID`` the entry;
+2. sends ``FLUSH`` until every ``sb_empty`` is set;
+3. for each new line with a valid victim, sends ``VICTIM`` and writes the
+   victim's four granules, dirty masks and address into the copyback buffer
+   when any byte is dirty;
+4. writes the refill beats into the refill buffer, two beats a row, and
+   installs each line as its beats arrive: ``PREREAD``, one granule a cycle
+   on ``fill_data`` with ``fill_valid`` to its bank, then ``TAGWRITE``;
+5. for a write-allocate line, ``TAGWRITE`` with fetched 0 and new line;
+6. sends ``DONE``.
+
+The copyback buffer writes each victim to the L2 in the background and frees
+the entry on its write response. A line read waits while the same line is in
+the copyback buffer. The tracker or copyback buffer being full sets a top flag.
+
+After ``rst_n`` the top sends ``SWEEP`` for every set, with its flag set, so
+that ``freeze`` stays high until the sweep ends.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - macro
+     - per bank
+     - top
+     - wrapper
+   * - tags, two ways a macro
+     - ``fakeram_256x64``
+     - 2
+     -
+     - ``lsu_tag_ram``
+   * - data ways, one granule a row
+     - ``fakeram_256x128``
+     - 4
+     -
+     - ``lsu_data_ram``
+   * - byte dirty bits, set ``[7]`` selects the macro
+     - ``fakeregfile_128x64``
+     - 2
+     -
+     - ``lsu_dirty_ram``
+   * - refill and copyback line buffers, two rows a line
+     - ``fakeram7_64x256``
+     -
+     - 2
+     - ``lsu_line_ram``
+   * - copyback masks and line addresses
+     - ``fakeregfile_32x46``
+     -
+     - 2
+     - ``lsu_cbmask_ram``
+
+The project has its own behavioural model of each macro. A single-port macro
+reads or writes the addressed row at the rising edge when ``ce_in`` is high.
+``rd_out`` changes only on a read, so it holds during writes and idle
+cycles. A two-port register file writes the bits of ``wmask_in`` on ``wclk``
+and reads on ``rclk`` when ``ren_in`` is high, giving the old data when both
+ports use one row.
+
+Clocks, resets and test
+-----------------------
+
+``rst_n`` and ``ring_rst_n`` each pass through a reset synchronizer in their
+own domain: asynchronous assertion, release after two clock edges. Flops use
+synchronous reset, since ASAP7's scan flop has none. The ring node reaches
+its registers over a four-phase request and acknowledge handshake, each
+direction through a two-flop synchronizer. The ring side also synchronizes
+the core reset state to answer with an error while the core is in reset.
+
+Scan has 21 chains: four in each bank (0 to 15), four of top ``clk`` flops (16
+to 19) and one of ``ring_clk`` flops (20), each at most 1600 flops. The scan
+ports are in the RTL, with outputs tied low until scan insertion. Clock gates
+take ``test_mode`` on their test enable.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - period, setup and hold uncertainty
+     - 1176 ps, 35 ps, 8 ps
+   * - cells
+     - 22,000 a bank, 18,000 at the top
+   * - store buffer
+     - ``STORE_BUFFER_DEPTH`` 16 planned, 8 to 24 accepted
+   * - utilization
+     - 48% a partition
