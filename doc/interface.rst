@@ -289,14 +289,18 @@ flits on consecutive cycles with ``ring_in_valid`` high.
      - data [15:0]
 
 A frame whose response bit is set, or whose node address is not 1, is passed on
-unchanged two cycles later. A request to node 1 is taken off the ring, and
+unchanged two cycles later. A frame that arrives while a response is leaving
+is passed on three cycles later instead, and the node returns to two cycles
+at the next idle input cycle. A request to node 1 is taken off the ring, and
 the node sends a response frame once the access is done: the same header with
 the response bit set, and the data read (for a read) or written (for a
 write). The error bit is set, and no register is touched, when the core
 domain is in reset or the register address is not in the table below. Passed
 frames have priority at the output, and a response waits for a gap of three
 cycles. The ring master must not send a request to node 1 while one is
-outstanding.
+outstanding. A second request that arrives while one is served is taken off
+the ring and dropped. An error response to a read carries zero data, and one
+to a write carries the written data.
 
 The registers sit in the ``clk`` domain and are reached over a request and
 acknowledge handshake with two-flop synchronizers each way. All are 32 bits.

@@ -1,0 +1,82 @@
+# Kowhai-LSU build
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+include flow/config.mk
+
+SIGNOFF := signoff run -j $(NUM_THREADS)
+YOSYS   := yosys -q
+RTL     := $(wildcard rtl/*.sv)
+
+.PHONY: all synth synth-bank synth-top check check-bank check-top early early-bank early-top test model clean
+.SECONDARY:
+
+all: synth
+
+# Synthesis, one level at a time
+synth: synth-bank synth-top
+synth-bank: build/lsu_bank/reports/synth_cells.txt
+synth-top: build/kowhai_lsu/reports/synth_cells.txt
+
+# The top reads the bank's sources too, so both levels load every memory
+# macro, and the top keeps the bank as a black box.
+export MACRO_NAMES := $(BANK_MACROS) $(TOP_MACROS)
+export MACRO_LIBS := $(call macro_libs,$(MACRO_NAMES))
+build/lsu_bank/%: export SYNTH_BLACKBOXES :=
+build/kowhai_lsu/%: export SYNTH_BLACKBOXES := lsu_bank
+
+synth_env = DESIGN=$(1) DESIGN_JSON=designs/$(1).json SYNTH_DIR=build/$(1)/synth \
+	REPORT_DIR=build/$(1)/reports SYNTH_NETLIST=build/$(1)/synth.v
+
+build/%/synth/1_read.rtlil: designs/%.json flow/synth/read.tcl flow/config.mk $(RTL)
+	@echo "== $*: read and elaborate"
+	@mkdir -p $(@D)
+	@$(call synth_env,$*) $(YOSYS) -l $(@D)/1_read.log -c flow/synth/read.tcl
+
+build/%/synth/2_generic.rtlil: build/%/synth/1_read.rtlil flow/synth/generic.tcl
+	@echo "== $*: generic logic"
+	@$(call synth_env,$*) $(YOSYS) -l $(@D)/2_generic.log -c flow/synth/generic.tcl
+
+build/%/synth.v: build/%/synth/2_generic.rtlil flow/synth/map.tcl flow/synth/abc.script
+	@echo "== $*: map to cells"
+	@$(call synth_env,$*) $(YOSYS) -l build/$*/synth/3_map.log -c flow/synth/map.tcl
+
+build/%/reports/synth_cells.txt: build/%/synth.v flow/synth/report.tcl
+	@echo "== $*: cell count"
+	@mkdir -p $(@D)
+	@$(call synth_env,$*) $(YOSYS) -l build/$*/synth/4_report.log -c flow/synth/report.tcl > /dev/null
+	@cat $@
+
+# Floorplan, power grid and placement
+-include flow/place.mk
+BANK_EARLY_INPUT ?= build/lsu_bank/synth.v
+
+# Sources, design and bench of each level
+check: check-bank check-top
+check-bank:
+	$(SIGNOFF) signoff/lsu_bank.toml --only lock,design,bench
+check-top:
+	$(SIGNOFF) signoff/kowhai_lsu.toml --only lock,design,bench
+
+# Constraints and taps before routing
+early: early-bank early-top
+early-bank: $(BANK_EARLY_INPUT)
+	$(SIGNOFF) signoff/lsu_bank.toml --early $(BANK_EARLY_INPUT)
+early-top: build/kowhai_lsu/synth.v
+	$(SIGNOFF) signoff/kowhai_lsu.toml --early build/kowhai_lsu/synth.v
+
+# Continuous integration
+# The two levels' sign-off runs go side by side, each with its own threads.
+test:
+	$(MAKE) -j 2 -O check
+	$(MAKE) synth
+	$(MAKE) place-bank
+	$(MAKE) -j 2 -O early
+	$(MAKE) check-floorplan
+
+# Protocol models
+model:
+	$(MAKE) -C model
+
+clean:
+	rm -rf build/lsu_bank build/kowhai_lsu build/signoff

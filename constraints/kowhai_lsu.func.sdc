@@ -1,0 +1,85 @@
+# Kowhai-LSU top, functional mode
+
+set_units -time ps -capacitance fF
+
+# Clocks
+create_clock -name clk -period 1176.5 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Hold scan shift and the clock gates' test enable off in functional mode
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Derate the line buffers and copyback masks by 10% since their Liberty is typical only
+set typical_only [get_lib_cells {*/fakeram7_64x256 */fakeregfile_32x46}]
+set_timing_derate -early -cell_delay 0.90 $typical_only
+set_timing_derate -late -cell_delay 1.10 $typical_only
+
+# Port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+# Slot requests from the abutting core
+set slot_inputs [get_ports {slot_valid* slot_store* slot_addr* slot_be* slot_wdata*}]
+set_input_delay {*}$core_clock -max 470 $slot_inputs
+set_input_delay {*}$core_clock -min 0 $slot_inputs
+
+# Load results and freeze to the abutting core
+set core_outputs [get_ports {load_valid* load_data* freeze}]
+set_output_delay {*}$core_clock -max 530 $core_outputs
+set_output_delay {*}$core_clock -min 0 $core_outputs
+
+# AXI to the L2
+set axi_inputs [get_ports -filter "direction == input" axi_*]
+set axi_outputs [get_ports -filter "direction == output" axi_*]
+set_input_delay {*}$core_clock -max 590 $axi_inputs
+set_input_delay {*}$core_clock -min 0 $axi_inputs
+set_output_delay {*}$core_clock -max 590 $axi_outputs
+set_output_delay {*}$core_clock -min 0 $axi_outputs
+
+# Scan ports, timed like the core-facing ports
+set_input_delay {*}$core_clock -max 470 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$core_clock -min 0 [get_ports {scan_in* scan_en}]
+set_output_delay {*}$core_clock -max 530 [get_ports scan_out*]
+set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+
+# Register ring
+set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
+set_input_delay {*}$ring_clock -max 4000 $ring_inputs
+set_input_delay {*}$ring_clock -min 0 $ring_inputs
+set_output_delay {*}$ring_clock -max 4000 $ring_outputs
+set_output_delay {*}$ring_clock -min 0 $ring_outputs
+
+# Resets
+# Both resets assert asynchronously and reach the registers through their
+# synchronizers' clear pins. Bound them by one core period, with no hold
+# check, so that every register sees an assertion within one cycle.
+set_max_delay 1176.5 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# Ring to core crossing
+# The request passes a two-flop synchronizer. The node holds the access
+# fields from before the request rises until the acknowledge returns, so one
+# core period bounds their skew well inside the synchronizer's two cycles.
+set ring_request [get_cells {reg_req* reg_write* reg_addr* reg_wdata*}]
+set_max_delay 1176.5 -ignore_clock_latency -from $ring_request -to [get_clocks clk]
+set_false_path -hold -from $ring_request -to [get_clocks clk]
+
+# Core to ring crossings
+# The acknowledge and the core reset state pass two-flop synchronizers. The
+# read data and error are held from the acknowledge until the request falls.
+set core_response [get_cells {reg_ack* reg_rdata* reg_error* core_rst_n*}]
+set_max_delay 1176.5 -ignore_clock_latency -from $core_response -to [get_clocks ring_clk]
+set_false_path -hold -from $core_response -to [get_clocks ring_clk]

@@ -1,0 +1,69 @@
+# Kit, macro and block views
+
+set_thread_count $::env(NUM_THREADS)
+
+# Read the physical views
+# The database carries them from the first stage on.
+proc read_physical_views {} {
+    read_lef $::env(TECH_LEF)
+    foreach lef $::env(SC_LEFS) {
+        read_lef $lef
+    }
+    foreach macro $::env(MACROS) {
+        read_lef $::env(PLATFORM_DIR)/lef/$macro.lef
+    }
+    foreach lef [split [env_or_empty BLOCK_LEFS]] {
+        read_lef $lef
+    }
+}
+
+# Read the slow corner's timing views
+proc read_timing_views {} {
+    suppress_message STA 1212
+    foreach lib $::env(SLOW_LIB_FILES) {
+        read_liberty $lib
+    }
+    foreach macro $::env(MACROS) {
+        read_liberty $::env(LIB_DIR)/$macro.lib
+    }
+    foreach lib [split [env_or_empty BLOCK_LIBS]] {
+        read_liberty $lib
+    }
+}
+
+proc env_or_empty {name} {
+    if {[info exists ::env($name)]} {
+        return $::env($name)
+    }
+    return ""
+}
+
+# Read the constraints and hold them to the netlist
+# A constraint that matches nothing and an endpoint that no constraint
+# reaches both stop the flow, since timing-driven placement would
+# otherwise optimise against a wrong picture. The scan outputs are left
+# out until the chains are stitched, because a block's scan outputs are
+# tied low until then and no timed path reaches them.
+proc read_constraints {sdc} {
+    utl::teeStringBegin
+    read_sdc $sdc
+    set messages [utl::teeStringEnd]
+    set unmatched [regexp -all -line {not found|no valid objects} $messages]
+    if {$unmatched > 0} {
+        puts $messages
+        utl::error FLW 20 "$unmatched constraints in $sdc match nothing"
+    }
+    utl::teeStringBegin
+    check_setup -verbose -unconstrained_endpoints
+    set report [utl::teeStringEnd]
+    set endpoints {}
+    foreach line [split $report \n] {
+        if {[regexp {^\s+(\S+)$} $line -> endpoint] && ![string match scan_out* $endpoint]} {
+            lappend endpoints $endpoint
+        }
+    }
+    if {[llength $endpoints] > 0} {
+        utl::error FLW 21 "[llength $endpoints] unconstrained endpoints in $sdc, first [lindex $endpoints 0]"
+    }
+    puts "Read $sdc"
+}

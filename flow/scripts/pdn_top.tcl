@@ -1,0 +1,65 @@
+# Top power grid
+
+source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/settings_kowhai_lsu.tcl
+set build $::env(BUILD_DIR)
+
+read_db $build/2_3_pins.odb
+set block [ord::get_db_block]
+
+# Connect the supply pins of cells, macros and banks
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Build the core grid
+# Rails and the M5 and M6 straps feed the spine's cells. The M7 straps run
+# north to south over the whole die, land on the banks' M6 supply pins and
+# are the top's supply pins. The via arrays from M6 to M7 take a wider cut
+# pitch than pdngen's default, which the kit's V6 spacing rule needs.
+define_pdn_grid -name core -pins $supply_pin_layer
+foreach layer $rail_layers {
+    add_pdn_stripe -grid core -layer $layer -width 0.018 -pitch 0.54 -offset 0 -followpins
+}
+foreach layer $strap_layers {
+    set strap [set [string tolower $layer]_strap]
+    add_pdn_stripe -grid core -layer $layer \
+        -width [dict get $strap width] -spacing [dict get $strap spacing] \
+        -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+}
+add_pdn_connect -grid core -layers $rail_layers
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m7_cut_pitch
+
+# Join the banks' M6 pins to the M7 straps
+set bank_masters {}
+set macro_masters {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    if {[$master getName] in $::env(MACROS)} {
+        lappend macro_masters [$master getName]
+    } else {
+        lappend bank_masters [$master getName]
+    }
+}
+define_pdn_grid -macro -name banks -cells [lsort -unique $bank_masters] \
+    -halo [lrepeat 4 $macro_halo] -voltage_domains CORE
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch $m7_cut_pitch
+
+# Join the spine macros' M4 supply pins to the M5 straps
+define_pdn_grid -macro -name macros -cells [lsort -unique $macro_masters] \
+    -halo [lrepeat 4 $macro_halo] -voltage_domains CORE
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# Stop on a supply that does not reach the grid
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build/2_floorplan.odb

@@ -1,0 +1,50 @@
+# Top physical settings
+
+# Outline
+# Widths and the bank gap are multiples of 0.432 um, the common step of the
+# site and the M5 pitch, so that every bank copy keeps its pins on the
+# top's tracks.
+set core_margin 2.16
+set bank_gap 4.32
+set macro_halo 2.0
+set spine_channel 18.0
+
+# Spine macros
+# The copyback buffer stands at the west end with its mask files across a
+# shared pin channel, and the refill buffer at the east end.
+set copyback_pattern *copyback*
+
+# Taps
+set tap_distance 25
+set row_min_width 14.0
+
+# Pins
+# Over the banks the top owns M7 alone, so the north and south pins are on
+# M7 and the west and east pins on M6 within the spine.
+set pin_sides {
+    top M7 {slot_* load_* freeze clk rst_n}
+    bottom M7 {axi_*}
+    left M6 {ring_*}
+    right M6 {scan_* test_mode}
+}
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set routing_adjustment 0.25
+
+# Power grid
+set rail_layers {M1 M2}
+set strap_layers {M5 M6 M7}
+set supply_pin_layer M7
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 1.35}
+set m6_strap {width 0.288 spacing 0.096 pitch 10.8 offset 2.7}
+set m7_strap {width 0.288 spacing 0.096 pitch 10.8 offset 2.7}
+set m7_cut_pitch {0.34 0.08}
+
+# Placement
+# Port buffers that global placement leaves at the die edge over a bank
+# or beside a line buffer must reach the spine rows, a bank's height or a
+# line buffer's width away.
+set placement_density 0.55
+set legalize_reach {110 110}

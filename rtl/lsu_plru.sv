@@ -1,0 +1,105 @@
+// Tree pseudo-LRU state
+
+module lsu_plru (
+    input  logic        clk,
+    input  logic [3:0]  hit_valid,
+    input  logic [31:0] hit_set,
+    input  logic [7:0]  hit_way,
+    input  logic        install_valid,
+    input  logic        install_clear,
+    input  logic [7:0]  install_set,
+    input  logic [1:0]  install_way,
+    input  logic [7:0]  read_set,
+    output logic [2:0]  read_state
+);
+
+    // Bit 0 picks pair {2,3} when set, bit 1 way 1 of {0,1}, bit 2 way 3 of {2,3}
+    logic [2:0] state [256];
+
+    logic [3:0]            hit_valid_q;
+    logic [31:0]           hit_set_q;
+    logic [7:0]            hit_way_q;
+    logic [3:0]            source_valid;
+    logic [3:0][7:0]       source_set;
+    logic [3:0][2:0]       source_touch;
+    logic [3:0][2:0]       source_value;
+    logic [3:0][2:0]       source_write;
+    logic [3:0][15:0]      high_hot;
+    logic [3:0][2:0][15:0] low_one;
+    logic [3:0][2:0][15:0] low_zero;
+
+    // Register the hits, which come late in the cycle from the banks
+    always_ff @(posedge clk) begin
+        hit_valid_q <= hit_valid;
+        hit_set_q   <= hit_set;
+        hit_way_q   <= hit_way;
+    end
+
+    // Take installs and the sweep on bank 0's port. They only come while
+    // the banks are stopped, so no hit is lost in practice. Each port
+    // points its tree bits away from the way it names.
+    always_comb begin
+        for (int s = 0; s < 4; s++) begin
+            source_valid[s] = hit_valid_q[s];
+            source_set[s]   = hit_set_q[s*8 +: 8];
+            source_touch[s] = {hit_way_q[s*2+1], ~hit_way_q[s*2+1], 1'b1};
+            source_value[s] = {~hit_way_q[s*2], ~hit_way_q[s*2], ~hit_way_q[s*2+1]};
+        end
+        if (install_valid) begin
+            source_valid[0] = 1'b1;
+            source_set[0]   = install_set;
+            source_touch[0] = install_clear ? 3'b111 : {install_way[1], ~install_way[1], 1'b1};
+            source_value[0] = install_clear ? 3'b000 : {~install_way[0], ~install_way[0], ~install_way[1]};
+        end
+    end
+
+    // Apply the ports in bank order by dropping the bits that a later port
+    // of the same set writes again
+    always_comb begin
+        for (int s = 0; s < 4; s++) begin
+            source_write[s] = source_valid[s] ? source_touch[s] : 3'b000;
+            for (int t = s + 1; t < 4; t++) begin
+                if (source_valid[t] && source_set[t] == source_set[s])
+                    source_write[s] = source_write[s] & ~source_touch[t];
+            end
+        end
+    end
+
+    // Decode each port's set in halves, with the bits to set or clear in the low half
+    always_comb begin
+        for (int s = 0; s < 4; s++) begin
+            for (int h = 0; h < 16; h++)
+                high_hot[s][h] = source_set[s][7:4] == 4'(h);
+            for (int i = 0; i < 3; i++) begin
+                for (int l = 0; l < 16; l++) begin
+                    low_one[s][i][l]  = source_write[s][i] && source_value[s][i] && source_set[s][3:0] == 4'(l);
+                    low_zero[s][i][l] = source_write[s][i] && !source_value[s][i] && source_set[s][3:0] == 4'(l);
+                end
+            end
+        end
+    end
+
+    // Set and clear the bits of each set
+    for (genvar k = 0; k < 256; k++) begin : g_set
+        logic [2:0] set_bits;
+        logic [2:0] clear_bits;
+
+        always_comb begin
+            set_bits   = 3'b000;
+            clear_bits = 3'b000;
+            for (int i = 0; i < 3; i++) begin
+                for (int s = 0; s < 4; s++) begin
+                    set_bits[i]   = set_bits[i] | (high_hot[s][k/16] & low_one[s][i][k%16]);
+                    clear_bits[i] = clear_bits[i] | (high_hot[s][k/16] & low_zero[s][i][k%16]);
+                end
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            state[k] <= (state[k] & ~clear_bits) | set_bits;
+        end
+    end
+
+    assign read_state = state[read_set];
+
+endmodule

@@ -1,0 +1,102 @@
+# Kowhai-LSU top sign-off
+
+include = "signoff/kowhai_lsu.limits.toml"
+design = "designs/kowhai_lsu.json"
+patience = 3
+
+# Views of the hardened bank, which an early run may point at the placed bank
+[vars]
+bank_view = "build/lsu_bank/views/lsu_bank"
+
+[files]
+synth = "build/kowhai_lsu/synth.v"
+odb = "build/kowhai_lsu/final.odb"
+gds = "build/kowhai_lsu/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/kowhai_lsu.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kowhai_lsu.shift.sdc"]
+
+# Line buffers and copyback masks, with the project's own models
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib"
+model = ["rtl/macros/fakeregfile_32x46.sv"]
+
+# Bank memories, which the bank's own run places
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# Hardened bank, placed four times
+[[macro]]
+name = "lsu_bank"
+lef = "$bank_view.lef"
+gds = "$bank_view.gds"
+lib = { slow = "${bank_view}_SS.lib", typical = "${bank_view}_TT.lib", fast = "${bank_view}_FF.lib" }
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are stitched after placement; the RTL ties scan_out low"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously from outside, released through the two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "the reset synchronizers have no scan flop, so shifting leaves their structure as in functional mode"
+
+# Ring handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req", "reg_ack", "core_rst_n"]
+reason = "request and acknowledge of the ring handshake, and the core reset state that the ring node reads"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_write", "reg_addr", "reg_wdata"]
+reason = "access fields held by the ring node while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_rdata", "reg_error"]
+reason = "read data and error held by the core side while the synchronized acknowledge is high"
+
+# Power in the sustained workload
+[power]
+workload = "test=workload"

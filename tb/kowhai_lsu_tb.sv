@@ -1,0 +1,1582 @@
+// Kowhai-LSU testbench
+module kowhai_lsu_tb;
+
+  localparam int STORE_BUFFER_DEPTH = 16;
+  localparam int L2_LATENCY = 24;
+
+  typedef struct packed {
+    logic [3:0]   valid;
+    logic [3:0]   store;
+    logic [127:0] addr;
+    logic [63:0]  be;
+    logic [511:0] wdata;
+  } bundle_t;
+
+  // Clocks and resets
+  real          period_ns = 1.1765;
+  logic         clk = 0;
+  logic         ring_clk = 0;
+  logic         rst_n = 0;
+  logic         ring_rst_n = 0;
+
+  // Slots and loads
+  logic [3:0]   slot_valid = '0;
+  logic [3:0]   slot_store = '0;
+  logic [127:0] slot_addr = '0;
+  logic [63:0]  slot_be = '0;
+  logic [511:0] slot_wdata = '0;
+  logic [3:0]   load_valid;
+  logic [511:0] load_data;
+  logic         freeze;
+
+  // AXI
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [3:0]   axi_arid;
+  logic [31:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [3:0]   axi_rid;
+  logic [127:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [3:0]   axi_awid;
+  logic [31:0]  axi_awaddr;
+  logic [7:0]   axi_awlen;
+  logic [2:0]   axi_awsize;
+  logic [1:0]   axi_awburst;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [127:0] axi_wdata;
+  logic [15:0]  axi_wstrb;
+  logic         axi_wlast;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [3:0]   axi_bid;
+  logic [1:0]   axi_bresp;
+
+  // Ring and test
+  logic         ring_in_valid;
+  logic [15:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [15:0]  ring_out_data;
+  logic         scan_en = 0;
+  logic         test_mode = 0;
+  logic [20:0]  scan_in = '0;
+  logic [20:0]  scan_out;
+
+  // Run state
+  string        test_name = "workload";
+  int unsigned  seed = 1;
+  int unsigned  random_state = 1;
+  int unsigned  junk_state = 32'h2545_F491;
+  int           errors = 0;
+  longint       cycle = 0;
+  longint       cycle_limit = 60000;
+  int           frozen_run = 0;
+  int           memory_copied = 0;
+  bundle_t      queue [$];
+  bundle_t      build = '0;
+  logic         presented = 0;
+  longint       accepted = 0;
+
+  always #(period_ns / 2.0) clk = ~clk;
+  always #5.0 ring_clk = ~ring_clk;
+
+  kowhai_lsu dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .slot_valid     (slot_valid),
+    .slot_store     (slot_store),
+    .slot_addr      (slot_addr),
+    .slot_be        (slot_be),
+    .slot_wdata     (slot_wdata),
+    .load_valid     (load_valid),
+    .load_data      (load_data),
+    .freeze         (freeze),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_arid       (axi_arid),
+    .axi_araddr     (axi_araddr),
+    .axi_arlen      (axi_arlen),
+    .axi_arsize     (axi_arsize),
+    .axi_arburst    (axi_arburst),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .axi_rid        (axi_rid),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp),
+    .axi_rlast      (axi_rlast),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_awid       (axi_awid),
+    .axi_awaddr     (axi_awaddr),
+    .axi_awlen      (axi_awlen),
+    .axi_awsize     (axi_awsize),
+    .axi_awburst    (axi_awburst),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_wdata      (axi_wdata),
+    .axi_wstrb      (axi_wstrb),
+    .axi_wlast      (axi_wlast),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .axi_bid        (axi_bid),
+    .axi_bresp      (axi_bresp),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  lsu_tb_l2 u_l2 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_arid    (axi_arid),
+    .axi_araddr  (axi_araddr),
+    .axi_arlen   (axi_arlen),
+    .axi_arsize  (axi_arsize),
+    .axi_arburst (axi_arburst),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rid     (axi_rid),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awid    (axi_awid),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awlen   (axi_awlen),
+    .axi_awsize  (axi_awsize),
+    .axi_awburst (axi_awburst),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_wlast   (axi_wlast),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_bid     (axi_bid),
+    .axi_bresp   (axi_bresp)
+  );
+
+  lsu_tb_ring u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  lsu_tb_reference u_ref (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .slot_valid  (slot_valid),
+    .slot_store  (slot_store),
+    .slot_addr   (slot_addr),
+    .slot_be     (slot_be),
+    .slot_wdata  (slot_wdata),
+    .load_valid  (load_valid),
+    .load_data   (load_data),
+    .freeze      (freeze),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awaddr  (axi_awaddr),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .scan_out    (scan_out)
+  );
+
+  function automatic int unsigned next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  // Fill empty slots from a generator of their own, so that the stimulus does not depend on timing
+  function automatic int unsigned junk();
+    junk_state = junk_state ^ (junk_state << 13);
+    junk_state = junk_state ^ (junk_state >> 17);
+    junk_state = junk_state ^ (junk_state << 5);
+    return junk_state;
+  endfunction
+
+  function automatic int below(input int limit);
+    return int'(next_random() % limit);
+  endfunction
+
+  function automatic logic [127:0] random_data();
+    return {next_random(), next_random(), next_random(), next_random()};
+  endfunction
+
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR bench at cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + u_ref.errors + u_l2.errors + u_ring.errors;
+  endfunction
+
+  function automatic logic [31:0] line_address(input int tag, input int set);
+    return {tag[17:0], set[7:0], 6'd0};
+  endfunction
+
+  // Present bundles and hold them while freeze is high
+  always @(posedge clk) begin
+    cycle++;
+    if (rst_n && !freeze) begin
+      accepted++;
+      if (presented && queue.size() > 0)
+        void'(queue.pop_front());
+    end
+    presented = (queue.size() > 0);
+    for (int s = 0; s < 4; s++) begin
+      if (presented && queue[0].valid[s]) begin
+        slot_valid[s] <= 1'b1;
+        slot_store[s] <= queue[0].store[s];
+        slot_addr[32*s +: 32] <= queue[0].addr[32*s +: 32];
+        slot_be[16*s +: 16] <= queue[0].be[16*s +: 16];
+        slot_wdata[128*s +: 128] <= queue[0].wdata[128*s +: 128];
+      end else begin
+        slot_valid[s] <= 1'b0;
+        slot_store[s] <= junk() % 2 == 1;
+        slot_addr[32*s +: 32] <= junk();
+        slot_be[16*s +: 16] <= 16'(junk());
+        slot_wdata[128*s +: 128] <= {junk(), junk(), junk(), junk()};
+      end
+    end
+  end
+
+  // Give the reference the L2 contents when a core reset drops the cache
+  always @(posedge clk) begin
+    if (!rst_n && memory_copied == 0) begin
+      u_ref.memory.delete();
+      foreach (u_l2.memory[address])
+        u_ref.memory[address] = u_l2.memory[address];
+      memory_copied = 1;
+    end
+    if (rst_n)
+      memory_copied = 0;
+  end
+
+  // Stop a run that hangs or fails badly
+  always @(posedge clk) begin
+    if (rst_n && freeze && u_ref.sweep_done != 0)
+      frozen_run++;
+    else
+      frozen_run = 0;
+    if (frozen_run > 6000) begin
+      $display("BENCH FAIL watchdog: freeze high for 6000 cycles at cycle %0d", cycle);
+      $finish;
+    end
+    if (cycle > cycle_limit) begin
+      $display("BENCH FAIL watchdog: %s ran past %0d cycles", test_name, cycle_limit);
+      $finish;
+    end
+    if (total_errors() > 60) begin
+      $display("BENCH FAIL %0d errors, stopped early", total_errors());
+      $finish;
+    end
+  end
+
+  // Bundle building
+  function automatic void bundle_new();
+    build = '0;
+  endfunction
+
+  function automatic void bundle_load(input int s, input logic [31:0] address, input logic [15:0] enables);
+    build.valid[s] = 1'b1;
+    build.store[s] = 1'b0;
+    build.addr[32*s +: 32] = address;
+    build.be[16*s +: 16] = enables;
+    build.wdata[128*s +: 128] = '0;
+  endfunction
+
+  function automatic void bundle_store(input int s, input logic [31:0] address, input logic [15:0] enables,
+                                       input logic [127:0] data);
+    build.valid[s] = 1'b1;
+    build.store[s] = 1'b1;
+    build.addr[32*s +: 32] = address;
+    build.be[16*s +: 16] = enables;
+    build.wdata[128*s +: 128] = data;
+  endfunction
+
+  function automatic void bundle_push();
+    queue.push_back(build);
+  endfunction
+
+  function automatic void idle(input int count);
+    bundle_new();
+    repeat (count)
+      bundle_push();
+  endfunction
+
+  // Waiting
+  task automatic wait_queue(input int left = 0);
+    longint start;
+    start = cycle;
+    while (queue.size() > left) begin
+      @(posedge clk);
+      if (cycle - start > 40000) begin
+        fail("bundles not accepted");
+        return;
+      end
+    end
+  endtask
+
+  task automatic settle(input int count = 12);
+    idle(count);
+    wait_queue();
+  endtask
+
+  task automatic quiesce();
+    int quiet;
+    longint start;
+    settle(STORE_BUFFER_DEPTH + 8);
+    quiet = 0;
+    start = cycle;
+    while (quiet < 40 && cycle - start < 20000) begin
+      @(posedge clk);
+      if (freeze || u_l2.outstanding_reads != 0 || u_l2.outstanding_writes != 0 || axi_awvalid || axi_wvalid || axi_arvalid)
+        quiet = 0;
+      else
+        quiet++;
+    end
+    if (quiet < 40)
+      fail("block did not go idle");
+    u_ref.check_idle();
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  // Resets
+  // Change a reset a quarter period after an edge. Verilator lets logic at an edge see a
+  // value that a waiting process writes at that edge, which would hide the asynchronous path.
+  task automatic core_reset_assert();
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    queue.delete();
+    presented = 0;
+    @(posedge clk);
+  endtask
+
+  task automatic core_reset_release();
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_sweep();
+    longint start;
+    start = cycle;
+    @(posedge clk);
+    @(posedge clk);
+    while (u_ref.sweep_done == 0 && cycle - start < 1000)
+      @(posedge clk);
+    if (u_ref.sweep_done == 0)
+      fail("tag sweep never ended");
+  endtask
+
+  // L2 settings
+  task automatic l2_steady(input int latency);
+    u_l2.latency = latency;
+    u_l2.latency_jitter = 0;
+    u_l2.beat_gap_pct = 0;
+    u_l2.reorder = 0;
+    u_l2.ar_stall_pct = 0;
+    u_l2.aw_stall_pct = 0;
+    u_l2.w_stall_pct = 0;
+    u_l2.b_delay_min = 2;
+    u_l2.b_delay_max = 2;
+    u_ref.l2_latency = latency;
+  endtask
+
+  task automatic checked_mode(input int on);
+    u_ref.deterministic = on;
+    u_ref.exact_timing = on;
+  endtask
+
+  // Bring lines into the cache, four sets a bundle
+  task automatic warm(input int first_tag, input int tags, input int first_set, input int sets);
+    for (int t = first_tag; t < first_tag + tags; t++)
+      for (int g = 0; g < sets; g += 4) begin
+        bundle_new();
+        for (int s = 0; s < 4 && g + s < sets; s++)
+          bundle_load(s, line_address(t, first_set + g + s) + 32'(16 * s), 16'hFFFF);
+        bundle_push();
+      end
+    settle(4);
+  endtask
+
+  // Read back whole lines, one line a bundle
+  task automatic read_back(input int first_tag, input int tags, input int first_set, input int sets);
+    for (int t = first_tag; t < first_tag + tags; t++)
+      for (int set = first_set; set < first_set + sets; set++) begin
+        bundle_new();
+        for (int s = 0; s < 4; s++)
+          bundle_load(s, line_address(t, set) + 32'(16 * s), 16'hFFFF);
+        bundle_push();
+      end
+    settle(8);
+  endtask
+
+  // Register access
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] value, input logic error_expected);
+    logic error;
+    logic answered;
+    u_ring.access(1'b0, address, 32'd0, value, error, answered);
+    if (!answered)
+      fail($sformatf("read of register %h not answered", address));
+    else if (error != error_expected)
+      fail($sformatf("read of register %h: error bit %0d, expected %0d", address, error, error_expected));
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] value, input logic error_expected);
+    logic [31:0] result;
+    logic error;
+    logic answered;
+    u_ring.access(1'b1, address, value, result, error, answered);
+    if (!answered)
+      fail($sformatf("write of register %h not answered", address));
+    else if (error != error_expected)
+      fail($sformatf("write of register %h: error bit %0d, expected %0d", address, error, error_expected));
+  endtask
+
+  task automatic reg_expect(input logic [7:0] address, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] value;
+    reg_read(address, value, 1'b0);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", address, value, expected, mask));
+  endtask
+
+  // Workload bundles
+  function automatic logic [31:0] hit_line();
+    return line_address(below(4), below(31));
+  endfunction
+
+  function automatic logic [15:0] partial_enables();
+    logic [15:0] enables;
+    enables = 16'(next_random());
+    if (enables == 16'hFFFF || enables == 16'h0000)
+      enables = 16'h0FF0;
+    return enables;
+  endfunction
+
+  function automatic void workload_bundle(input int phase, input logic [31:0] recent);
+    bundle_new();
+    case (phase)
+      0: for (int s = 0; s < 4; s++)
+           bundle_load(s, hit_line() + 32'(16 * s), 16'hFFFF);
+      1: for (int s = 0; s < 4; s++)
+           bundle_load(s, hit_line() + 32'(below(64)), (below(10) < 7) ? 16'hFFFF : 16'(next_random()));
+      2: for (int s = 0; s < 4; s++)
+           bundle_store(s, hit_line() + 32'(16 * s), partial_enables(), random_data());
+      3: for (int s = 0; s < 4; s++)
+           bundle_store(s, hit_line() + 32'(16 * s), 16'hFFFF, random_data());
+      default: begin
+        logic [31:0] shared;
+        bundle_load(0, hit_line() + 32'(below(64)), 16'hFFFF);
+        if (below(10) < 3)
+          bundle_load(1, hit_line() + 32'(16 * (build.addr[5:4])), 16'hFFFF);
+        else
+          bundle_load(1, hit_line() + 32'(below(64)), 16'(next_random()));
+        shared = hit_line() + 32'(16 * below(4));
+        bundle_store(2, shared, (below(2) == 0) ? 16'hFFFF : partial_enables(), random_data());
+        if (below(10) < 3)
+          bundle_store(3, shared + 32'(below(8)), 16'(next_random()), random_data());
+        else
+          bundle_store(3, hit_line() + 32'(below(64)), 16'(next_random()), random_data());
+      end
+    endcase
+    if (recent != 0 && below(2) == 0) begin
+      int s;
+      s = below(4);
+      if (phase == 2 || phase == 3 || (phase > 3 && s >= 2))
+        bundle_store(s, recent + 32'(16 * s), partial_enables(), random_data());
+      else
+        bundle_load(s, recent + 32'(16 * s), 16'hFFFF);
+    end
+  endfunction
+
+  task automatic test_workload();
+    string phase_name [5];
+    int miss_tag;
+    int miss_set;
+    logic [31:0] recent;
+    longint phase_start;
+    longint drains_start;
+    real percent;
+    phase_name[0] = "aligned load hits";
+    phase_name[1] = "unaligned load hits with conflicts";
+    phase_name[2] = "partial store stream";
+    phase_name[3] = "whole-granule store stream";
+    phase_name[4] = "mixed loads and stores with conflicts and shared store passes";
+    $display("workload: covers DR-3 (partial and whole-granule store streams), throughput against the cost model, L2 latency %0d", L2_LATENCY);
+    l2_steady(L2_LATENCY);
+    checked_mode(1);
+    warm(0, 4, 0, 32);
+    settle(STORE_BUFFER_DEPTH + 8);
+    $display("workload: 128 lines installed at cycle %0d, measuring from here", cycle);
+    u_ref.window_open = 1;
+    miss_tag = 16;
+    miss_set = 0;
+    recent = 0;
+    for (int phase = 0; phase < 5; phase++) begin
+      phase_start = cycle;
+      drains_start = u_ref.steps_with_drains;
+      for (int i = 0; i < ((phase == 4) ? 400 : 300); i++) begin
+        if (i % 24 == 12) begin
+          bundle_new();
+          for (int s = 0; s < 1 + below(4); s++)
+            bundle_load(s, line_address(miss_tag, 32 + (miss_set + s) % 16) + 32'(16 * s),
+                        (below(3) == 0) ? partial_enables() : 16'hFFFF);
+          recent = line_address(miss_tag, 32 + miss_set % 16);
+          miss_tag++;
+          miss_set += 5;
+          bundle_push();
+          workload_bundle(0, 0);
+          bundle_push();
+        end else begin
+          workload_bundle(phase, recent);
+          bundle_push();
+        end
+      end
+      wait_queue(4);
+      $display("workload: phase %0d (%s) done at cycle %0d, %0d cycles, %0d steps with forced drains",
+               phase, phase_name[phase], cycle, cycle - phase_start, u_ref.steps_with_drains - drains_start);
+    end
+    settle(STORE_BUFFER_DEPTH + 8);
+    u_ref.close_window();
+    percent = 100.0 * real'(u_ref.model_cycles) / real'(u_ref.measured_cycles);
+    $display("workload: %0d bundles presented, %0d lines fetched, model %0d cycles, measured %0d cycles",
+             u_ref.window_presented, u_ref.window_reads, u_ref.model_cycles, u_ref.measured_cycles);
+    $display("FIGURE throughput_pct %0.2f", percent);
+    $display("FIGURE cycles %0d", u_ref.measured_cycles);
+    if (percent < 100.0)
+      fail($sformatf("throughput %0.2f%% of the cost model, below 100", percent));
+    if (u_ref.window_reads != u_ref.window_lines)
+      fail($sformatf("%0d lines read from the L2, the tag model expects %0d", u_ref.window_reads, u_ref.window_lines));
+    if (u_l2.latency_min != L2_LATENCY)
+      fail($sformatf("L2 latency %0d, set to %0d", u_l2.latency_min, L2_LATENCY));
+  endtask
+
+  // Random traffic over a few sets
+  function automatic logic [31:0] random_address();
+    int tags [6];
+    tags[0] = 0;
+    tags[1] = 1;
+    tags[2] = 2;
+    tags[3] = 3;
+    tags[4] = 32'h2AAAA;
+    tags[5] = 32'h3FFFF;
+    return line_address(tags[below(6)], below(4)) + 32'(below(64));
+  endfunction
+
+  function automatic logic [15:0] random_enables();
+    int pick;
+    int first;
+    int length;
+    pick = below(100);
+    if (pick < 35)
+      return 16'hFFFF;
+    if (pick < 40)
+      return 16'h0000;
+    if (pick < 70)
+      return 16'(next_random());
+    first = below(16);
+    length = 1 + below(16 - first);
+    return 16'(((32'd1 << length) - 1) << first);
+  endfunction
+
+  function automatic logic [127:0] random_store_data();
+    int pick;
+    pick = below(10);
+    if (pick == 0)
+      return '0;
+    if (pick == 1)
+      return '1;
+    return random_data();
+  endfunction
+
+  task automatic test_random();
+    logic [31:0] address;
+    logic [31:0] ones_address;
+    int zeros_cases;
+    $display("random: seed %0d, random bundles over four sets, L2 latency jitter, burst reordering and ready stalls, covers DR-9", seed);
+    u_l2.latency = 6;
+    u_l2.latency_jitter = 40;
+    u_l2.beat_gap_pct = 15;
+    u_l2.reorder = 1;
+    u_l2.ar_stall_pct = 25;
+    u_l2.aw_stall_pct = 30;
+    u_l2.w_stall_pct = 30;
+    u_l2.b_delay_min = 1;
+    u_l2.b_delay_max = 40;
+    checked_mode(0);
+    zeros_cases = 0;
+    for (int i = 0; i < 1000; i++) begin
+      if (i % 150 == 75) begin
+        ones_address = line_address(below(4), below(4)) + 32'(16 * below(4) + below(2) * below(16));
+        bundle_new();
+        bundle_store(below(4), ones_address, 16'hFFFF, '1);
+        bundle_push();
+      end else if (i % 150 == 80) begin
+        bundle_new();
+        bundle_store(below(4), ones_address, 16'hFFFF, '0);
+        bundle_push();
+        bundle_new();
+        bundle_load(below(4), ones_address, 16'hFFFF);
+        bundle_push();
+        zeros_cases++;
+      end else if (below(100) < 4) begin
+        idle(1 + below(20));
+      end else begin
+        bundle_new();
+        for (int s = 0; s < 4; s++) begin
+          if (below(100) < 15)
+            continue;
+          address = (s > 0 && below(100) < 20) ? build.addr[32*(s-1) +: 32] + 32'(below(3)) : random_address();
+          if (below(100) < 45)
+            bundle_store(s, address, random_enables(), random_store_data());
+          else
+            bundle_load(s, address, random_enables());
+        end
+        bundle_push();
+      end
+      if (i % 300 == 299) begin
+        wait_queue(8);
+        $display("random: %0d bundles issued by cycle %0d, %0d line reads, %0d copybacks, %0d loads checked",
+                 i + 1, cycle, u_ref.line_reads, u_ref.line_writes, u_ref.loads_checked);
+      end
+    end
+    wait_queue();
+    $display("random: DR-9, %0d granules stored as ones, then zeros, and read back", zeros_cases);
+    read_back(0, 4, 0, 5);
+    read_back(32'h2AAAA, 1, 0, 5);
+    read_back(32'h3FFFF, 1, 0, 5);
+    $display("random: footprint read back at cycle %0d, L2 latency %0d to %0d", cycle, u_l2.latency_min, u_l2.latency_max);
+  endtask
+
+  // Conflicts and in-bundle rules
+  task automatic test_conflict();
+    logic [31:0] granule;
+    $display("conflict: passes within one bank, shared store passes, in-bundle rules, DR-8 pair (two passes in this revision)");
+    l2_steady(L2_LATENCY);
+    checked_mode(1);
+    warm(0, 2, 0, 16);
+    settle(STORE_BUFFER_DEPTH + 8);
+    u_ref.verbose = 1;
+
+    // Loads sharing one bank
+    for (int n = 2; n <= 4; n++) begin
+      $display("conflict: %0d loads in bank 0, model %0d frozen cycles", n, n - 1);
+      bundle_new();
+      for (int s = 0; s < n; s++)
+        bundle_load(s, line_address(s % 2, s + 1), 16'hFFFF);
+      bundle_push();
+      settle(6);
+    end
+    $display("conflict: two banks with two passes each, model 1 frozen cycle");
+    bundle_new();
+    bundle_load(0, line_address(0, 1) + 32'h10, 16'hFFFF);
+    bundle_load(1, line_address(0, 2) + 32'h10, 16'hFFFF);
+    bundle_load(2, line_address(0, 3) + 32'h20, 16'hFFFF);
+    bundle_load(3, line_address(0, 4) + 32'h20, 16'hFFFF);
+    bundle_push();
+    settle(6);
+
+    // Stores sharing one granule
+    granule = line_address(1, 5) + 32'h30;
+    $display("conflict: four stores to one granule share one pass, higher slot wins");
+    bundle_new();
+    bundle_store(0, granule, 16'hFFFF, random_data());
+    bundle_store(1, granule, 16'h00FF, random_data());
+    bundle_store(2, granule + 32'h4, 16'h0F0F, random_data());
+    bundle_store(3, granule, 16'hF000, random_data());
+    bundle_push();
+    bundle_new();
+    bundle_load(1, granule, 16'hFFFF);
+    bundle_push();
+    settle(6);
+    $display("conflict: four stores to two granules of bank 0, model 1 frozen cycle");
+    bundle_new();
+    bundle_store(0, line_address(0, 6), 16'h00FF, random_data());
+    bundle_store(1, line_address(1, 7), 16'hFF00, random_data());
+    bundle_store(2, line_address(0, 6) + 32'h2, 16'h00FF, random_data());
+    bundle_store(3, line_address(1, 7) + 32'h1, 16'h0FF0, random_data());
+    bundle_push();
+    settle(6);
+
+    // Loads and stores of one granule in one bundle
+    granule = line_address(0, 8) + 32'h10;
+    $display("conflict: two loads and two stores of one granule, loads see memory before the bundle, model 2 frozen cycles");
+    bundle_new();
+    bundle_load(0, granule, 16'hFFFF);
+    bundle_store(1, granule, 16'h00FF, random_data());
+    bundle_load(2, granule + 32'h4, 16'h0FFF);
+    bundle_store(3, granule, 16'h0FF0, random_data());
+    bundle_push();
+    bundle_new();
+    bundle_load(3, granule, 16'hFFFF);
+    bundle_push();
+    settle(6);
+    $display("conflict: store then load of one address in one bundle, and overlapping stores in slots 1 and 2");
+    bundle_new();
+    bundle_store(0, granule + 32'h3, 16'hFFFF, random_data());
+    bundle_store(1, granule + 32'h20, 16'h7FFE, random_data());
+    bundle_store(2, granule + 32'h22, 16'h1FF8, random_data());
+    bundle_load(3, granule + 32'h3, 16'hFFFF);
+    bundle_push();
+    bundle_new();
+    bundle_load(0, granule + 32'h3, 16'hFFFF);
+    bundle_load(1, granule + 32'h20, 16'hFFFF);
+    bundle_push();
+    settle(6);
+
+    // Conflicted bundles back to back
+    $display("conflict: twelve conflicted bundles back to back");
+    for (int i = 0; i < 12; i++) begin
+      bundle_new();
+      for (int s = 0; s < 4; s++)
+        if (i % 3 == 2 && s >= 2)
+          bundle_store(s, line_address(s % 2, 9 + s + i % 4) + 32'h10, partial_enables(), random_data());
+        else
+          bundle_load(s, line_address(s % 2, 9 + s + i % 4) + 32'h10, 16'hFFFF);
+      bundle_push();
+    end
+    settle(STORE_BUFFER_DEPTH + 8);
+
+    // Two loads of one cluster reading one granule
+    $display("conflict: DR-8, slot 0 loads 0x108 and slot 1 loads 0x0f8, both read granule 0x100");
+    bundle_new();
+    bundle_load(0, 32'h0000_0108, 16'hFFFF);
+    bundle_load(1, 32'h0000_00F8, 16'hFFFF);
+    bundle_push();
+    bundle_new();
+    bundle_store(2, 32'h0000_0104, 16'hFFFF, random_data());
+    bundle_load(0, 32'h0000_0108, 16'hFFFF);
+    bundle_load(1, 32'h0000_00F8, 16'hFFFF);
+    bundle_push();
+    settle(6);
+    u_ref.verbose = 0;
+
+    // Random conflicted bundles over the installed lines
+    $display("conflict: 400 random bundles over 32 installed lines");
+    for (int i = 0; i < 400; i++) begin
+      bundle_new();
+      for (int s = 0; s < 4; s++) begin
+        logic [31:0] address;
+        address = line_address(below(2), below(15)) + 32'(below(64));
+        if (below(10) < 4)
+          bundle_store(s, address, random_enables(), random_store_data());
+        else
+          bundle_load(s, address, random_enables());
+      end
+      bundle_push();
+    end
+    wait_queue();
+    read_back(0, 2, 0, 16);
+    $display("conflict: %0d steps checked against the pass model, %0d with frozen cycles", u_ref.steps_checked, u_ref.steps_with_passes);
+  endtask
+
+  // Windows across granules and lines
+  task automatic test_unaligned();
+    logic [31:0] base;
+    $display("unaligned: windows across granules and lines, overlapping unaligned stores in one bundle (DR-2)");
+    l2_steady(L2_LATENCY);
+    checked_mode(1);
+    warm(0, 2, 0, 12);
+    warm(32'h3FFFF, 1, 252, 4);
+    settle(STORE_BUFFER_DEPTH + 8);
+
+    // Every offset of a line
+    $display("unaligned: loads at every offset of a line, whole, low part only and high part only");
+    for (int offset = 0; offset < 64; offset++) begin
+      bundle_new();
+      bundle_load(0, line_address(0, 2) + 32'(offset), 16'hFFFF);
+      bundle_load(1, line_address(1, 3) + 32'(offset), 16'(16'hFFFF >> offset[3:0]));
+      bundle_load(2, line_address(0, 4) + 32'(offset), 16'(16'hFFFF << (16 - offset[3:0])));
+      bundle_load(3, line_address(1, 5) + 32'(offset), 16'(next_random()));
+      bundle_push();
+    end
+    $display("unaligned: stores at every offset of a line, read back");
+    for (int offset = 0; offset < 64; offset++) begin
+      bundle_new();
+      bundle_store(offset % 4, line_address(0, 6) + 32'(offset), 16'(next_random()), random_data());
+      bundle_push();
+      bundle_new();
+      bundle_load((offset + 1) % 4, line_address(0, 6) + 32'(offset), 16'hFFFF);
+      bundle_push();
+    end
+    settle(6);
+
+    // Overlapping unaligned stores
+    base = line_address(1, 8);
+    $display("unaligned: DR-2, slot 0 stores 16 bytes at +0x04 and slot 1 at +0x14, read back after the drains");
+    bundle_new();
+    bundle_store(0, base + 32'h04, 16'hFFFF, random_data());
+    bundle_store(1, base + 32'h14, 16'hFFFF, random_data());
+    bundle_push();
+    bundle_new();
+    bundle_load(2, base + 32'h10, 16'hFFFF);
+    bundle_push();
+    settle(STORE_BUFFER_DEPTH + 8);
+    read_back(1, 1, 8, 1);
+    bundle_new();
+    bundle_load(0, base + 32'h04, 16'hFFFF);
+    bundle_load(1, base + 32'h14, 16'hFFFF);
+    bundle_load(2, base + 32'h0C, 16'hFFFF);
+    bundle_push();
+    settle(6);
+    $display("unaligned: four overlapping unaligned stores in one bundle, higher slot wins");
+    for (int i = 0; i < 8; i++) begin
+      base = line_address(i % 2, 9 + i % 3) + 32'(16 * below(4));
+      bundle_new();
+      for (int s = 0; s < 4; s++)
+        bundle_store(s, base + 32'(1 + 4 * s + below(3)), 16'(next_random()) | 16'h0180, random_data());
+      bundle_push();
+      bundle_new();
+      bundle_load(3, base, 16'hFFFF);
+      bundle_load(2, base + 32'h8, 16'hFFFF);
+      bundle_push();
+    end
+    settle(STORE_BUFFER_DEPTH + 8);
+    read_back(0, 2, 9, 3);
+
+    // Windows that wrap at the top of the address space
+    $display("unaligned: windows at 0xfffffff8 and 0xffffffff wrap to address 0");
+    bundle_new();
+    bundle_store(0, 32'hFFFF_FFF8, 16'hFFFF, random_data());
+    bundle_push();
+    bundle_new();
+    bundle_load(1, 32'hFFFF_FFFF, 16'hFFFF);
+    bundle_load(2, 32'h0000_0000, 16'hFFFF);
+    bundle_load(3, 32'hFFFF_FFF0, 16'hFFFF);
+    bundle_push();
+    settle(6);
+
+    // Random unaligned windows
+    $display("unaligned: 300 random unaligned bundles over installed lines");
+    for (int i = 0; i < 300; i++) begin
+      bundle_new();
+      for (int s = 0; s < 4; s++) begin
+        logic [31:0] address;
+        address = line_address(below(2), below(11)) + 32'(below(64));
+        if (below(2) == 0)
+          bundle_store(s, address, random_enables(), random_store_data());
+        else
+          bundle_load(s, address, random_enables());
+      end
+      bundle_push();
+    end
+    wait_queue();
+    read_back(0, 2, 0, 12);
+    $display("unaligned: %0d steps checked against the pass model", u_ref.steps_checked);
+  endtask
+
+  // Misses, copybacks and the hazards around them
+  task automatic fill_set_dirty(input int set, input int first_tag);
+    for (int t = first_tag; t < first_tag + 4; t++) begin
+      bundle_new();
+      bundle_load(0, line_address(t, set), 16'hFFFF);
+      bundle_push();
+      bundle_new();
+      bundle_store(1, line_address(t, set) + 32'(16 * (t % 4)) + 32'h3, 16'h0FF0, random_data());
+      bundle_push();
+    end
+    settle(STORE_BUFFER_DEPTH + 8);
+  endtask
+
+  function automatic int victim_tag(input int set);
+    int way;
+    way = -1;
+    for (int w = 3; w >= 0; w--)
+      if (!u_ref.valid_of[set][w])
+        way = w;
+    if (way < 0)
+      way = u_ref.lru_victim(u_ref.lru_of[set]);
+    return int'(u_ref.tag_of[set][way]);
+  endfunction
+
+  task automatic test_miss();
+    logic [31:0] line;
+    int victim;
+    $display("miss: misses, dirty copybacks, write-allocate and partial refill (DR-4), misses back to back and to an evicted line (DR-1)");
+    l2_steady(L2_LATENCY);
+    checked_mode(1);
+
+    // Clean and dirty victims
+    $display("miss: fill set 10 with four dirty lines, then evict one and read it again");
+    fill_set_dirty(10, 0);
+    victim = victim_tag(10);
+    bundle_new();
+    bundle_load(2, line_address(4, 10) + 32'h20, 16'hFFFF);
+    bundle_push();
+    settle(40);
+    bundle_new();
+    bundle_load(0, line_address(victim, 10), 16'hFFFF);
+    bundle_load(1, line_address(victim, 10) + 32'h10, 16'hFFFF);
+    bundle_load(2, line_address(victim, 10) + 32'h20, 16'hFFFF);
+    bundle_load(3, line_address(victim, 10) + 32'h30, 16'hFFFF);
+    bundle_push();
+    settle(STORE_BUFFER_DEPTH + 8);
+
+    // Write-allocate, then a load of an unwritten byte
+    line = line_address(5, 20);
+    $display("miss: DR-4, store bytes 0-3 of %h without a fetch, then load bytes 8-15 with the entry still buffered", line);
+    bundle_new();
+    bundle_store(0, line, 16'h000F, random_data());
+    bundle_push();
+    bundle_new();
+    bundle_load(1, line + 32'h8, 16'h00FF);
+    bundle_push();
+    bundle_new();
+    bundle_load(2, line, 16'hFFFF);
+    bundle_push();
+    settle(STORE_BUFFER_DEPTH + 8);
+    line = line_address(5, 21);
+    $display("miss: DR-4 with a busy bank, partial stores ahead and the refill in another bank first");
+    for (int i = 0; i < 6; i++) begin
+      bundle_new();
+      bundle_store(0, line_address(i % 2, 10) + 32'h30, 16'h00F0, random_data());
+      bundle_push();
+    end
+    bundle_new();
+    bundle_store(0, line + 32'h30, 16'h0F0F, random_data());
+    bundle_push();
+    bundle_new();
+    bundle_load(0, line + 32'h20, 16'h0001);
+    bundle_load(1, line + 32'h30, 16'hFFFF);
+    bundle_push();
+    settle(STORE_BUFFER_DEPTH + 8);
+    line = line_address(5, 22);
+    $display("miss: whole-granule store allocates %h, loads of its bytes hit, a load of another granule refills", line);
+    bundle_new();
+    bundle_store(3, line + 32'h10, 16'hFFFF, random_data());
+    bundle_push();
+    bundle_new();
+    bundle_load(0, line + 32'h10, 16'hFFFF);
+    bundle_load(1, line + 32'h14, 16'h0FFF);
+    bundle_push();
+    bundle_new();
+    bundle_load(2, line + 32'h18, 16'hFFFF);
+    bundle_push();
+    settle(STORE_BUFFER_DEPTH + 8);
+
+    // Misses to one line back to back
+    line = line_address(6, 30);
+    $display("miss: DR-1, bundles back to back miss line %h, one read expected", line);
+    bundle_new();
+    bundle_load(0, line, 16'hFFFF);
+    bundle_push();
+    bundle_new();
+    bundle_load(1, line + 32'h10, 16'hFFFF);
+    bundle_push();
+    bundle_new();
+    bundle_store(2, line + 32'h20, 16'h00FF, random_data());
+    bundle_load(3, line, 16'hFFFF);
+    bundle_push();
+    bundle_new();
+    bundle_load(0, line + 32'h20, 16'hFFFF);
+    bundle_push();
+    settle(STORE_BUFFER_DEPTH + 8);
+    line = line_address(6, 31);
+    bundle_new();
+    bundle_load(2, line + 32'h20, 16'hFFFF);
+    bundle_push();
+    bundle_new();
+    bundle_load(2, line + 32'h20, 16'hFFFF);
+    bundle_push();
+    settle(STORE_BUFFER_DEPTH + 8);
+
+    // A store to the line that the bundle ahead evicts
+    fill_set_dirty(40, 8);
+    victim = victim_tag(40);
+    $display("miss: DR-1, a load misses in set 40 and evicts tag %0d, the next bundle stores to that line", victim);
+    bundle_new();
+    bundle_load(1, line_address(12, 40) + 32'h10, 16'hFFFF);
+    bundle_push();
+    bundle_new();
+    bundle_store(3, line_address(victim, 40) + 32'h34, 16'h0FFF, random_data());
+    bundle_push();
+    settle(40);
+    bundle_new();
+    for (int s = 0; s < 4; s++)
+      bundle_load(s, line_address(victim, 40) + 32'(16 * s), 16'hFFFF);
+    bundle_push();
+    settle(STORE_BUFFER_DEPTH + 8);
+
+    // A miss to a line still in the copyback buffer
+    fill_set_dirty(50, 16);
+    victim = victim_tag(50);
+    u_l2.b_delay_min = 80;
+    u_l2.b_delay_max = 80;
+    $display("miss: evict dirty tag %0d of set 50, then miss it at once; its read must follow the write response", victim);
+    bundle_new();
+    bundle_load(0, line_address(20, 50), 16'hFFFF);
+    bundle_push();
+    bundle_new();
+    bundle_load(3, line_address(victim, 50) + 32'h30, 16'hFFFF);
+    bundle_push();
+    settle(STORE_BUFFER_DEPTH + 8);
+    quiesce();
+    u_l2.b_delay_min = 2;
+    u_l2.b_delay_max = 2;
+
+    // Eight lines in one bundle
+    $display("miss: four windows across line boundaries miss eight lines in one bundle");
+    bundle_new();
+    for (int s = 0; s < 4; s++)
+      bundle_load(s, line_address(7, 100 + 2 * s) + 32'h38, 16'hFFFF);
+    bundle_push();
+    settle(STORE_BUFFER_DEPTH + 8);
+
+    // Store and load misses in one bundle, and misses in conflicted banks
+    $display("miss: a store miss and a load miss in one bundle, and two misses in one bank");
+    bundle_new();
+    bundle_store(0, line_address(8, 120) + 32'h5, 16'h00FF, random_data());
+    bundle_load(1, line_address(8, 121) + 32'h10, 16'hFFFF);
+    bundle_push();
+    bundle_new();
+    bundle_load(0, line_address(8, 122), 16'hFFFF);
+    bundle_load(1, line_address(8, 123), 16'hFFFF);
+    bundle_load(2, line_address(8, 124) + 32'h10, 16'hFFFF);
+    bundle_push();
+    bundle_new();
+    bundle_load(3, line_address(8, 120), 16'hFFFF);
+    bundle_push();
+    settle(STORE_BUFFER_DEPTH + 8);
+
+    // Push every touched set through the L2 and read it back
+    $display("miss: evict the touched sets and read them back from the L2");
+    warm(32, 4, 10, 1);
+    warm(32, 4, 20, 3);
+    warm(32, 4, 30, 2);
+    warm(32, 4, 40, 1);
+    warm(32, 4, 50, 1);
+    warm(32, 4, 120, 5);
+    read_back(0, 4, 10, 1);
+    read_back(5, 1, 20, 3);
+    read_back(6, 1, 30, 2);
+    read_back(8, 5, 40, 1);
+    read_back(victim, 1, 50, 1);
+    read_back(8, 1, 120, 5);
+    $display("miss: %0d line reads and %0d copybacks, each against the tag model", u_ref.line_reads, u_ref.copybacks_checked);
+  endtask
+
+  // Forced drains
+  task automatic fill_bank(input int bank, input int count);
+    for (int i = 0; i < count; i++) begin
+      bundle_new();
+      bundle_store(i % 4, line_address(i % 2, i % 8) + 32'(16 * bank), 16'h00FF, random_data());
+      bundle_push();
+    end
+  endtask
+
+  task automatic test_drain();
+    int model;
+    $display("drain: one to four stores to one bank at every occupancy from %0d to %0d (DR-7), a conflict at a full buffer (DR-5)",
+             STORE_BUFFER_DEPTH - 4, STORE_BUFFER_DEPTH);
+    l2_steady(L2_LATENCY);
+    checked_mode(1);
+    warm(0, 2, 0, 8);
+    settle(STORE_BUFFER_DEPTH + 8);
+
+    // Occupancy against stores of one bundle
+    for (int occupancy = STORE_BUFFER_DEPTH - 4; occupancy <= STORE_BUFFER_DEPTH; occupancy++)
+      for (int stores = 1; stores <= 4; stores++) begin
+        model = occupancy + stores - STORE_BUFFER_DEPTH;
+        if (model < 0)
+          model = 0;
+        fill_bank(0, occupancy);
+        bundle_new();
+        for (int s = 0; s < stores; s++)
+          bundle_store(s, line_address(1, 4 + s) + 32'h3, 16'h0FF0, random_data());
+        bundle_push();
+        settle(STORE_BUFFER_DEPTH + 6);
+        $display("drain: occupancy %0d, %0d stores to bank 0, model %0d forced drains, %0d steps checked",
+                 occupancy, stores, model, u_ref.steps_checked);
+      end
+
+    // Conflicts at a full buffer
+    u_ref.verbose = 1;
+    for (int loads = 2; loads <= 4; loads++)
+      for (int stores = 1; stores <= 4; stores += 3) begin
+        fill_bank(0, STORE_BUFFER_DEPTH);
+        bundle_new();
+        for (int s = 0; s < loads; s++)
+          bundle_load(s, line_address(s % 2, s), 16'hFFFF);
+        bundle_push();
+        bundle_new();
+        for (int s = 0; s < stores; s++)
+          bundle_store(s, line_address(0, 4 + s), 16'h0F00, random_data());
+        bundle_push();
+        settle(STORE_BUFFER_DEPTH + 6);
+        $display("drain: DR-5, %0d loads in bank 0 at a full buffer with %0d stores behind, model %0d frozen cycles",
+                 loads, stores, loads - 1 + stores);
+      end
+
+    // Whole-granule stores drain while they pass
+    u_ref.verbose = 0;
+    fill_bank(0, STORE_BUFFER_DEPTH);
+    bundle_new();
+    for (int s = 0; s < 4; s++)
+      bundle_store(s, line_address(s % 2, s), 16'hFFFF, random_data());
+    bundle_push();
+    bundle_new();
+    for (int s = 0; s < 3; s++)
+      bundle_store(s, line_address(s % 2, s + 4), 16'h00FF, random_data());
+    bundle_push();
+    settle(STORE_BUFFER_DEPTH + 6);
+    $display("drain: four whole-granule stores at a full buffer, drains during their passes");
+    for (int i = 0; i < 40; i++) begin
+      bundle_new();
+      for (int s = 0; s < 4; s++)
+        bundle_store(s, line_address(i % 2, (i + s) % 8) + 32'(16 * s), 16'hFFFF, random_data());
+      bundle_push();
+    end
+    settle(STORE_BUFFER_DEPTH + 6);
+    $display("drain: forty bundles of whole-granule stores in every bank, %0d steps with forced drains so far", u_ref.steps_with_drains);
+
+    // Two banks at different occupancies
+    fill_bank(0, STORE_BUFFER_DEPTH - 2);
+    for (int i = 0; i < STORE_BUFFER_DEPTH; i++) begin
+      bundle_new();
+      bundle_store(i % 4, line_address(i % 2, i % 8) + 32'h10, 16'h0FF0, random_data());
+      bundle_store((i + 1) % 4, line_address(i % 2, (i + 3) % 8) + 32'h20, 16'h0FF0, random_data());
+      bundle_push();
+    end
+    bundle_new();
+    bundle_store(0, line_address(0, 5), 16'h0001, random_data());
+    bundle_store(1, line_address(1, 6) + 32'h10, 16'h0001, random_data());
+    bundle_store(2, line_address(0, 7) + 32'h10, 16'h0001, random_data());
+    bundle_store(3, line_address(1, 2) + 32'h20, 16'h0001, random_data());
+    bundle_push();
+    settle(STORE_BUFFER_DEPTH + 6);
+    $display("drain: banks 0, 1 and 2 at different occupancies with stores to each");
+    read_back(0, 2, 0, 8);
+    $display("drain: %0d steps checked, %0d with forced drains", u_ref.steps_checked, u_ref.steps_with_drains);
+  endtask
+
+  // Core reset
+  task automatic first_access_after_reset(input int tag, input int set);
+    longint loads_before;
+    bundle_new();
+    bundle_load(0, line_address(tag, set), 16'hFFFF);
+    bundle_store(1, line_address(tag, set) + 32'h14, 16'h0FF0, random_data());
+    bundle_load(2, line_address(tag, set) + 32'h10, 16'hFFFF);
+    bundle_push();
+    bundle_new();
+    bundle_load(3, line_address(tag, set) + 32'h14, 16'hFFFF);
+    bundle_push();
+    loads_before = u_ref.loads_checked;
+    core_reset_release();
+    wait_sweep();
+    @(posedge clk);
+    if (queue.size() > 1)
+      fail("first bundle not accepted in the first unfrozen cycle after the sweep");
+    settle(10);
+    if (u_ref.loads_checked < loads_before + 3)
+      fail("loads of the first bundle after the reset were not returned");
+    $display("reset_core: DR-6, bundle accepted at the first unfrozen edge, %0d cycles of freeze after release, its loads checked",
+             u_ref.sweep_length);
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] value;
+    longint reads_before;
+    longint accepted_before;
+    $display("reset_core: rst_n alone in mid-traffic, during a miss freeze and during a conflict freeze (DR-6)");
+    l2_steady(L2_LATENCY);
+    checked_mode(1);
+    u_ring.foreign_pct = 20;
+    reg_write(8'h01, 32'hC0DE_0001, 1'b0);
+
+    // Reset in the middle of traffic
+    warm(0, 2, 0, 8);
+    for (int i = 0; i < 120; i++) begin
+      bundle_new();
+      for (int s = 0; s < 4; s++)
+        if (below(2) == 0)
+          bundle_store(s, line_address(below(2), below(7)) + 32'(below(64)), random_enables(), random_data());
+        else
+          bundle_load(s, line_address(below(2), below(7)) + 32'(below(64)), random_enables());
+      bundle_push();
+    end
+    wait_queue(60);
+    $display("reset_core: rst_n asserted in mid-traffic at cycle %0d", cycle);
+    core_reset_assert();
+    wait_cycles(30);
+    first_access_after_reset(0, 3);
+    read_back(0, 2, 0, 8);
+
+    // Reset during a miss freeze
+    u_l2.latency = 150;
+    for (int i = 0; i < 4; i++) begin
+      bundle_new();
+      bundle_store(i, line_address(1, 9 + i) + 32'(16 * i), 16'hFFFF, random_data());
+      bundle_push();
+    end
+    bundle_new();
+    bundle_load(0, line_address(3, 20), 16'hFFFF);
+    bundle_load(1, line_address(3, 21) + 32'h10, 16'hFFFF);
+    bundle_push();
+    for (int i = 0; i < 6; i++) begin
+      bundle_new();
+      bundle_store(i % 4, line_address(2, 9 + i % 4) + 32'(16 * (i % 4)), 16'h0FF0, random_data());
+      bundle_load((i + 1) % 4, line_address(3, 20), 16'hFFFF);
+      bundle_push();
+    end
+    reads_before = u_l2.reads_taken;
+    while (u_l2.reads_taken == reads_before)
+      @(posedge clk);
+    wait_cycles(10);
+    if (!freeze || u_l2.outstanding_reads == 0)
+      fail("no miss freeze to reset in");
+    $display("reset_core: rst_n asserted during a miss freeze at cycle %0d, line reads outstanding %0d", cycle, u_l2.outstanding_reads);
+    core_reset_assert();
+    wait_cycles(30);
+    reg_read(8'h00, value, 1'b1);
+    $display("reset_core: register read during the core reset answered with the error bit");
+    u_ring.foreign_pct = 0;
+    u_ring.wait_passed();
+    wait_cycles(300);
+    u_l2.latency = L2_LATENCY;
+    fork
+      first_access_after_reset(2, 9);
+      begin
+        repeat (8)
+          @(posedge ring_clk);
+        reg_expect(8'h03, 32'h0000_0005, 32'h0000_0005);
+        $display("reset_core: STATUS during the tag sweep shows freeze and sweep");
+      end
+    join
+    read_back(1, 3, 9, 4);
+    read_back(3, 1, 20, 2);
+
+    // Reset during a conflict freeze
+    warm(0, 2, 0, 8);
+    for (int i = 0; i < 6; i++) begin
+      bundle_new();
+      bundle_store(i % 4, line_address(0, i) + 32'(16 * (i % 4)), 16'h0FF0, random_data());
+      bundle_push();
+    end
+    bundle_new();
+    for (int s = 0; s < 4; s++)
+      bundle_load(s, line_address(s % 2, s + 1) + 32'h20, 16'hFFFF);
+    bundle_push();
+    for (int i = 0; i < 4; i++) begin
+      bundle_new();
+      bundle_store(i, line_address(1, 6) + 32'(16 * i), 16'hFFFF, random_data());
+      bundle_push();
+    end
+    accepted_before = accepted;
+    while (accepted < accepted_before + 7)
+      @(posedge clk);
+    while (!freeze)
+      @(posedge clk);
+    $display("reset_core: rst_n asserted during a conflict freeze at cycle %0d", cycle);
+    core_reset_assert();
+    wait_cycles(20);
+    first_access_after_reset(1, 6);
+    reg_expect(8'h00, 32'h4B4C_0001, 32'hFFFF_FFFF);
+    $display("reset_core: the ring reaches the registers after the reset");
+    read_back(0, 2, 0, 8);
+  endtask
+
+  // Ring reset
+  task automatic ring_reset_pulse(input int hold);
+    @(posedge ring_clk);
+    #2.5;
+    ring_rst_n = 1'b0;
+    repeat (hold)
+      @(posedge ring_clk);
+    #2.5;
+    ring_rst_n = 1'b1;
+    repeat (2)
+      @(posedge ring_clk);
+  endtask
+
+  task automatic ring_reset_case(input string what, input int delay, input logic [31:0] old_value, input logic [31:0] new_value);
+    logic [31:0] result;
+    logic error;
+    logic answered;
+    logic [31:0] value;
+    fork
+      u_ring.access(1'b1, 8'h01, new_value, result, error, answered);
+      begin
+        if (delay < 0) begin
+          while (u_ring.response_started == 0)
+            @(posedge ring_clk);
+        end else begin
+          repeat (delay)
+            @(posedge ring_clk);
+        end
+        ring_reset_pulse(3);
+      end
+    join
+    reg_read(8'h01, value, 1'b0);
+    if (value != old_value && value != new_value)
+      fail($sformatf("SCRATCH reads %h after a ring reset, expected %h or %h", value, old_value, new_value));
+    $display("reset_ring: ring reset %s, write %s, SCRATCH then read %h", what, answered ? "answered" : "abandoned", value);
+    reg_write(8'h01, new_value ^ 32'hFFFF_0000, 1'b0);
+    reg_expect(8'h01, new_value ^ 32'hFFFF_0000, 32'hFFFF_FFFF);
+  endtask
+
+  task automatic test_reset_ring();
+    $display("reset_ring: ring_rst_n alone during register accesses while the cache runs");
+    l2_steady(L2_LATENCY);
+    checked_mode(1);
+    warm(0, 2, 0, 8);
+    for (int i = 0; i < 2500; i++) begin
+      bundle_new();
+      for (int s = 0; s < 4; s++)
+        if (below(3) == 0)
+          bundle_store(s, line_address(below(2), below(7)) + 32'(below(64)), random_enables(), random_data());
+        else
+          bundle_load(s, line_address(below(2), below(7)) + 32'(below(64)), random_enables());
+      bundle_push();
+    end
+    reg_write(8'h01, 32'h1111_1111, 1'b0);
+    reg_expect(8'h01, 32'h1111_1111, 32'hFFFF_FFFF);
+    ring_reset_case("in the middle of the request frame", 1, 32'h1111_1111, 32'h2222_2222);
+    ring_reset_case("after the request frame", 5, 32'h2222_2222 ^ 32'hFFFF_0000, 32'h3333_3333);
+    ring_reset_case("while the access crosses to the core clock", 8, 32'h3333_3333 ^ 32'hFFFF_0000, 32'h4444_4444);
+    ring_reset_case("during the response frame", -1, 32'h4444_4444 ^ 32'hFFFF_0000, 32'h5555_5555);
+    ring_reset_pulse(5);
+    reg_expect(8'h00, 32'h4B4C_0001, 32'hFFFF_FFFF);
+    $display("reset_ring: idle ring reset, then a read in the first cycle after it ends");
+    u_ring.foreign_pct = 30;
+    ring_reset_pulse(2);
+    reg_expect(8'h00, 32'h4B4C_0001, 32'hFFFF_FFFF);
+    u_ring.foreign_pct = 0;
+    u_ring.wait_passed();
+    if (queue.size() == 0)
+      fail("core traffic ended before the ring resets, run more bundles");
+    $display("reset_ring: %0d bundles still queued, the cache kept running through the ring resets", queue.size());
+    wait_queue();
+    read_back(0, 2, 0, 8);
+  endtask
+
+  // Register ring
+  longint counter_base [6];
+  longint counter_value [6];
+
+  function automatic longint counter_now(input int index);
+    case (index)
+      0: return u_ref.bundles;
+      1: return u_ref.load_slots;
+      2: return u_ref.store_slots;
+      3: return u_ref.frozen_cycles;
+      4: return u_ref.line_reads;
+      default: return u_ref.line_writes;
+    endcase
+  endfunction
+
+  // Start counting from the reference's present counts
+  function automatic void counters_from_now();
+    for (int k = 0; k < 6; k++)
+      counter_base[k] = counter_now(k);
+  endfunction
+
+  // Add what the reference counted since counters_from_now
+  function automatic void counters_add();
+    for (int k = 0; k < 6; k++)
+      counter_value[k] += counter_now(k) - counter_base[k];
+  endfunction
+
+  task automatic counters_expect();
+    for (int k = 0; k < 6; k++)
+      reg_expect(8'(8'h10 + k), 32'(counter_value[k]), 32'hFFFF_FFFF);
+  endtask
+
+  task automatic ring_traffic(input int tag);
+    warm(tag, 1, 60, 8);
+    for (int i = 0; i < 60; i++) begin
+      bundle_new();
+      for (int s = 0; s < 4; s++)
+        if (below(2) == 0)
+          bundle_store(s, line_address(tag, 60 + below(7)) + 32'(below(64)), random_enables(), random_data());
+        else if (below(4) != 0)
+          bundle_load(s, line_address(tag, 60 + below(7)) + 32'(below(64)), random_enables());
+      bundle_push();
+    end
+    warm(tag + 4, 1, 60, 8);
+    warm(tag + 8, 1, 60, 8);
+    warm(tag + 12, 1, 60, 8);
+    warm(tag + 16, 1, 60, 8);
+    quiesce();
+  endtask
+
+  task automatic test_ring();
+    logic [31:0] value;
+    longint reads_before;
+    $display("ring: every register read and written, counters against the traffic, frames for other nodes passed on");
+    l2_steady(L2_LATENCY);
+    checked_mode(1);
+
+    // Values after reset
+    reg_expect(8'h00, 32'h4B4C_0001, 32'hFFFF_FFFF);
+    reg_expect(8'h01, 32'h0000_0000, 32'hFFFF_FFFF);
+    reg_expect(8'h02, 32'h0000_0001, 32'h0000_0001);
+    reg_expect(8'h03, 32'h0000_0000, 32'h0000_0007);
+    for (int k = 0; k < 6; k++)
+      counter_value[k] = 0;
+    counters_expect();
+    $display("ring: reset values read");
+
+    // Writable and read-only registers
+    u_ring.foreign_pct = 30;
+    reg_write(8'h01, 32'hFFFF_FFFF, 1'b0);
+    reg_expect(8'h01, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+    reg_write(8'h01, 32'h0000_0000, 1'b0);
+    reg_expect(8'h01, 32'h0000_0000, 32'hFFFF_FFFF);
+    reg_write(8'h01, 32'hA5A5_5A5A, 1'b0);
+    reg_expect(8'h01, 32'hA5A5_5A5A, 32'hFFFF_FFFF);
+    reg_write(8'h00, 32'h1234_5678, 1'b0);
+    reg_write(8'h03, 32'hFFFF_FFFF, 1'b0);
+    for (int k = 0; k < 6; k++)
+      reg_write(8'(8'h10 + k), 32'hFFFF_FFFF, 1'b0);
+    reg_expect(8'h00, 32'h4B4C_0001, 32'hFFFF_FFFF);
+    reg_expect(8'h03, 32'h0000_0000, 32'h0000_0007);
+    counters_expect();
+    $display("ring: ID, STATUS and counters ignore writes, SCRATCH holds what was written");
+    reg_read(8'h04, value, 1'b1);
+    reg_read(8'h0F, value, 1'b1);
+    reg_read(8'h16, value, 1'b1);
+    reg_read(8'h80, value, 1'b1);
+    reg_write(8'h09, 32'h1, 1'b1);
+    reg_write(8'hEF, 32'h1, 1'b1);
+    reg_expect(8'h01, 32'hA5A5_5A5A, 32'hFFFF_FFFF);
+    $display("ring: unknown register addresses answered with the error bit");
+
+    // Counters against the traffic
+    reg_write(8'h02, 32'h0000_0003, 1'b0);
+    counters_from_now();
+    counters_expect();
+    reg_expect(8'h02, 32'h0000_0001, 32'h0000_0001);
+    ring_traffic(0);
+    reg_write(8'h02, 32'h0000_0000, 1'b0);
+    counters_add();
+    counters_expect();
+    $display("ring: counters match %0d bundles, %0d loads, %0d stores, %0d frozen cycles, %0d line reads, %0d copybacks",
+             counter_value[0], counter_value[1], counter_value[2], counter_value[3], counter_value[4], counter_value[5]);
+    reg_expect(8'h02, 32'h0000_0000, 32'h0000_0001);
+    ring_traffic(40);
+    counters_expect();
+    $display("ring: counters held while disabled");
+    reg_write(8'h02, 32'h0000_0001, 1'b0);
+    counters_from_now();
+    ring_traffic(80);
+    reg_write(8'h02, 32'h0000_0000, 1'b0);
+    counters_add();
+    counters_expect();
+    $display("ring: counters went on from their held values after enabling");
+
+    // STATUS during a miss
+    u_l2.latency = 500;
+    reads_before = u_l2.reads_taken;
+    bundle_new();
+    bundle_load(0, line_address(99, 77), 16'hFFFF);
+    bundle_push();
+    while (u_l2.reads_taken == reads_before)
+      @(posedge clk);
+    reg_expect(8'h03, 32'h0000_0003, 32'h0000_0007);
+    $display("ring: STATUS shows freeze and miss service during a line read");
+    wait_queue();
+    quiesce();
+    u_l2.latency = L2_LATENCY;
+    reg_expect(8'h03, 32'h0000_0000, 32'h0000_0007);
+
+    // Responses among heavy traffic for other nodes
+    u_ring.foreign_pct = 90;
+    for (int i = 0; i < 6; i++) begin
+      reg_write(8'h01, next_random(), 1'b0);
+      reg_read(8'h00, value, 1'b0);
+    end
+    u_ring.foreign_pct = 0;
+    u_ring.wait_passed();
+    $display("ring: %0d frames for other nodes passed on, %0d of them behind a response, %0d responses",
+             u_ring.frames_passed, u_ring.frames_delayed, u_ring.responses);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.1765;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+    if (random_state == 0)
+      random_state = 1;
+    u_l2.seed = random_state ^ 32'h5A5A_A5A5;
+    u_ring.seed = random_state ^ 32'h3C3C_C3C3;
+    $display("bench: test %s, seed %0d, clk period %0.4f ns, ring_clk period 10 ns", test_name, seed, period_ns);
+    if (test_name == "random")
+      cycle_limit = 120000;
+
+    // Reset both domains
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (8)
+      @(posedge clk);
+    @(posedge ring_clk);
+    #2.5;
+    ring_rst_n = 1'b1;
+    core_reset_release();
+    wait_sweep();
+    $display("bench: reset done, tag sweep over at cycle %0d after %0d frozen cycles", cycle, u_ref.sweep_length);
+
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "conflict": test_conflict();
+      "unaligned": test_unaligned();
+      "miss": test_miss();
+      "drain": test_drain();
+      "reset_core": test_reset_core();
+      "reset_ring": test_reset_ring();
+      "ring": test_ring();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    quiesce();
+    $display("bench: %s done at cycle %0d, %0d loads checked, %0d steps checked, %0d line reads, %0d copybacks",
+             test_name, cycle, u_ref.loads_checked, u_ref.steps_checked, u_ref.line_reads, u_ref.line_writes);
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", total_errors());
+    end
+    $finish;
+  end
+
+endmodule
