@@ -215,8 +215,9 @@ Then the missed accesses complete, and the bundle behind is served again from
 the tags and data as they are after the install, so no access acts on a tag
 read before the install.
 
-A miss to a line that is still in the copyback buffer waits for that line's
-write response before the line is read.
+A miss to a line that is still in the copyback buffer, whether it fetches or
+allocates, waits for that line's write response. When one bundle misses
+several lines of one set, each takes its own way.
 
 AXI behaviour
 ~~~~~~~~~~~~~

@@ -288,12 +288,18 @@ Misses. A load pass or store pass that misses, at E5 or as a side result, is
 held in the bank with ``miss_out`` set and its line on ``miss_line``. The bank
 stops its passes there. When the top sends ``DONE``, each bank with a waiting
 miss reads that pass again and finishes it (into the E5 result register, or
-as a side result), then reads the current pass of the bundle in E4 again,
-since the macros were used in between, and goes on with its remaining passes
-and drains. ``frz_out`` falls in the cycle whose edge captures the last read,
-so the E4 bundle's last pass is on the macro outputs when the block advances.
-In the first frozen cycle of a miss freeze the bank still finishes a side pass
-that is on its outputs, as in any freeze.
+as a side result). Then every bank, missed or not, reads the current pass of
+the bundle in E4 again, since the macros were used and lines may have been
+evicted in between, and goes on with its remaining passes and drains.
+``frz_out`` falls in the cycle whose edge captures the last read, so the E4
+bundle's last pass is on the macro outputs when the block advances.
+
+In the first frozen cycle of a miss freeze, a bank without a waiting miss
+still finishes a side pass that is on its outputs, as in any freeze. A bank
+with a waiting miss finishes nothing until its replay, because a younger store
+entering its buffer would be seen by the older replayed load. From that cycle
+until ``DONE`` no bank reads a pass or drains, except under ``FLUSH``. A side
+pass that misses in the first frozen cycle waits for the next miss service.
 
 Top miss service
 ----------------
@@ -314,9 +320,22 @@ set in flops), and then:
 5. for a write-allocate line, ``TAGWRITE`` with fetched 0 and new line;
 6. sends ``DONE``.
 
+The top takes the waiting lines at the end of the first frozen cycle of the
+miss freeze. Victims are chosen one line after another, each choice updating
+the set's valid bits and pseudo-LRU state, so two lines of one set never take
+one way. The ways of lines that are present but not fetched are reserved
+before any victim is chosen, so a line being refilled is never evicted in the
+same service.
+
 The copyback buffer writes each victim to the L2 in the background and frees
-the entry on its write response. A line read waits while the same line is in
-the copyback buffer. The tracker or copyback buffer being full sets a top flag.
+the entry on its write response. A miss of either kind (fetch or
+write-allocate) to a line in the copyback buffer waits for that line's write
+response, because two writes of one line could reach the L2 in either order.
+The tracker or copyback buffer being full sets a top flag.
+
+The store buffer needs at least five entries in rev A, because a bank must
+hold the stores of the bundles in E4 and E5 while a new bundle's four stores
+wait to fit. The accepted range of 8 to 24 is safe.
 
 After ``rst_n`` the top sends ``SWEEP`` for every set, with its flag set, so
 that ``freeze`` stays high until the sweep ends.
