@@ -57,7 +57,6 @@ module lsu_bank #(
 
     localparam int DEPTH = STORE_BUFFER_DEPTH;
 
-    logic             freeze;
     logic             advance;
     logic [1:0]       bundle_index;
     logic             select_first;
@@ -70,6 +69,8 @@ module lsu_bank #(
     logic             buffer_write;
     logic             drain;
     logic             pass_read;
+    logic             data_pass;
+    logic             pass_address;
     logic             victim;
     logic             preread;
     logic             tagwrite;
@@ -153,7 +154,6 @@ module lsu_bank #(
         .tag_idle        (tag_idle),
         .frz_out         (frz_out),
         .miss_out        (miss_out),
-        .freeze          (freeze),
         .advance         (advance),
         .bundle_index    (bundle_index),
         .select_first    (select_first),
@@ -166,6 +166,8 @@ module lsu_bank #(
         .buffer_write    (buffer_write),
         .drain           (drain),
         .pass_read       (pass_read),
+        .data_pass       (data_pass),
+        .pass_address    (pass_address),
         .victim          (victim),
         .preread         (preread),
         .tagwrite        (tagwrite),
@@ -290,7 +292,6 @@ module lsu_bank #(
         .clk           (clk),
         .rst_n         (rst_n),
         .test_mode     (test_mode),
-        .freeze        (freeze),
         .side          (side),
         .result_write  (result_write),
         .current_valid (current_valid),
@@ -325,7 +326,8 @@ module lsu_bank #(
         .rst_n           (rst_n),
         .test_mode       (test_mode),
         .pass_read       (pass_read),
-        .read_data_needed(read_data_needed),
+        .data_pass       (data_pass),
+        .pass_address    (pass_address),
         .read_set        (read_line[7:0]),
         .victim          (victim),
         .preread         (preread),

@@ -21,7 +21,6 @@ module lsu_bank_control #(
     input  logic       tag_idle,
     output logic       frz_out,
     output logic       miss_out,
-    output logic       freeze,
     output logic       advance,
     output logic [1:0] bundle_index,
     output logic       select_first,
@@ -34,6 +33,8 @@ module lsu_bank_control #(
     output logic       buffer_write,
     output logic       drain,
     output logic       pass_read,
+    output logic       data_pass,
+    output logic       pass_address,
     output logic       victim,
     output logic       preread,
     output logic       tagwrite,
@@ -49,12 +50,20 @@ module lsu_bank_control #(
     import lsu_pkg::CMD_SWEEP;
     import lsu_pkg::CMD_DONE;
 
+    logic       held;
+    logic       waiting;
+    logic       frz_out_n;
+    logic       miss_out_n;
+
+    logic       frozen_other;
+    logic       missed_other;
+    logic       miss_active;
     logic [2:0] op;
+    logic       nop;
     logic       flush;
     logic       done;
     logic       done_wait;
     logic       done_start;
-    logic       miss_active;
 
     logic [1:0] current;
     logic       unread;
@@ -65,16 +74,16 @@ module lsu_bank_control #(
     logic       bundle_active;
     logic [1:0] last_pass;
     logic       side_ready;
-    logic       side_finish;
+    logic       tag_ready;
+    logic       replay_read;
+    logic       first_read;
+    logic [3:0] read_terms;
+    logic       held_data_read;
+    logic       drain_free;
+    logic       drain_held;
     logic       pass_miss;
     logic       read_missed;
     logic       read_bundle;
-    logic       frozen_read;
-    logic       frozen_busy;
-    logic       frozen_drain;
-    logic       first_read;
-    logic       first_drain;
-    logic       drain_ready;
 
     logic [1:0] current_next;
     logic       unread_next;
@@ -85,16 +94,20 @@ module lsu_bank_control #(
     logic       miss_next;
     logic       freeze_next;
     logic [4:0] pending_next;
-    logic [2:0] stores_waiting;
+    logic [7:0] over_kept;
+    logic [7:0] over_drained;
+    logic [2:0] stores_added;
     logic       force_drain;
 
-    // Freeze and miss service seen by this bank
-    assign freeze      = frz_out | (|frz_in);
-    assign advance     = !freeze;
-    assign miss_active = miss_out | (|miss_in);
+    // Decode the flags of the other levels once; they arrive late
+    assign frozen_other = |frz_in;
+    assign missed_other = |miss_in;
+    assign advance      = !(held || frozen_other);
+    assign miss_active  = waiting || missed_other;
 
     // Decode commands; none act during reset
     assign op       = rst_n ? cmd_op : CMD_NOP;
+    assign nop      = op == CMD_NOP;
     assign flush    = op == CMD_FLUSH;
     assign victim   = op == CMD_VICTIM;
     assign preread  = op == CMD_PREREAD;
@@ -107,55 +120,71 @@ module lsu_bank_control #(
     // banks start together
     assign done_start = (done || done_wait) && tag_idle;
 
-    // Locate the current pass in the E4 bundle
+    // Locate the current pass in the E4 bundle; a side pass finishes only under the own flag
     assign bundle_active = bundle_npass != 3'd0;
     assign last_pass     = 2'(bundle_npass - 3'd1);
-    assign side_ready    = bundle_active && current != last_pass && !unread && !miss_out && !redo;
+    assign side_ready    = bundle_active && current != last_pass && !unread && !waiting && !redo;
+    assign tag_ready     = tag_idle && (waiting || bundle_active);
+    assign replay_read   = (done_wait && tag_ready) || (bundle_active && redo);
+    assign first_read    = input_npass != 3'd0;
 
     // Finish the pass on the macro outputs
-    assign side_finish  = freeze && side_ready;
-    assign finish       = side_finish || redo || (advance && current_valid);
+    assign finish       = side_ready || redo || (advance && current_valid);
     assign result_write = advance || (redo && missed_to_result);
-    assign side         = side_finish || (redo && !missed_to_result);
-    assign store_finish = finish && current_valid && current_store;
+    assign side         = side_ready || (redo && !missed_to_result);
+    assign store_finish = current_valid && current_store && (side_ready || redo || advance);
     assign buffer_write = store_finish && lookup_hit;
     assign pass_miss    = finish && current_valid && !lookup_hit;
 
-    // Choose the pass read of a frozen cycle
-    assign read_missed = done_start && miss_out;
-    assign read_bundle = (done_start && !miss_out && bundle_active) || (redo && bundle_active) || (side_ready && !miss_active);
-    assign load_pass   = advance || read_missed || read_bundle || redo;
-
-    // Select the pass from registered state: every bank holds frz_out through a miss service, so DONE's
+    // Select the pass from registered state: every bank holds its flag through a miss service, so DONE's
     // re-reads take the missed or E4 pass while the E3 pass is taken only without frozen work
-    assign select_missed = miss_out;
-    assign select_first  = !frz_out;
+    assign select_missed = waiting;
+    assign select_first  = !held;
 
-    // Drain the head entry when the data macros are free
-    assign frozen_read  = read_missed || read_bundle;
-    assign frozen_busy  = (frozen_read && read_data_needed) || victim || preread || fill;
-    assign drain_ready  = rst_n && !buffer_empty && (flush || (op == CMD_NOP && !miss_active));
-    assign frozen_drain = drain_ready && !frozen_busy;
-    assign first_read   = input_npass != 3'd0;
-    assign first_drain  = drain_ready && !(first_read && read_data_needed);
+    // Read candidates from registered state, each taken by one late flag or command
+    assign read_terms = {!held && first_read && !frozen_other,
+                         held && replay_read,
+                         held && tag_ready && done,
+                         side_ready && !missed_other};
 
-    // Apply the freeze last, since it arrives late from the other partitions
-    assign pass_read = rst_n && (advance ? first_read : frozen_read);
-    assign drain     = advance ? first_drain : frozen_drain;
+    assign load_pass = advance || redo || (tag_ready && (done || done_wait)) || (side_ready && !missed_other);
+    assign pass_read = rst_n && |read_terms;
+    assign data_pass = rst_n && read_data_needed && |read_terms;
 
-    // Count entries and store passes not yet in the buffer
-    assign pending_next   = pending + (advance ? 5'(input_nstore) : 5'd0) - 5'(drain);
-    assign stores_waiting = advance ? req_nstore : input_nstore;
-    assign force_drain    = 6'(pending_next) + 6'(stores_waiting) > 6'(DEPTH);
+    // Drain candidates: under the own flag a frozen cycle reads only its held work, and a freeze from
+    // elsewhere reads nothing
+    assign held_data_read = read_data_needed && (side_ready || replay_read);
+    assign drain_free     = !buffer_empty && !waiting && (held ? !held_data_read : !(first_read && read_data_needed));
+    assign drain_held     = !buffer_empty && !waiting && !(held && held_data_read);
+    assign drain          = rst_n && !fill_valid
+                         && ((flush && !buffer_empty) || (nop && !missed_other && (frozen_other ? drain_held : drain_free)));
+
+    // Give the data macros the pass address in every cycle that can read them; a drain never meets a read
+    assign pass_address = held ? (done || (nop && held_data_read)) : (first_read && read_data_needed && !frozen_other);
+
+    // Compare the counts for every late drain and store count; the count takes the E3 stores on an advance
+    always_comb begin
+        for (int k = 0; k < 8; k++) begin
+            over_kept[k]    = 7'(pending) + 7'(input_nstore) + 7'(k) > 7'(DEPTH);
+            over_drained[k] = 7'(pending) + 7'(input_nstore) + 7'(k) > 7'(DEPTH + 1);
+        end
+    end
+
+    assign stores_added = advance ? req_nstore : 3'd0;
+    assign force_drain  = drain ? over_drained[stores_added] : over_kept[stores_added];
+    assign pending_next = pending + (advance ? 5'(input_nstore) : 5'd0) - 5'(drain);
 
     // Step through the E4 bundle
+    assign read_missed = done_start && waiting;
+    assign read_bundle = bundle_active && ((done_start && !waiting) || redo);
+
     always_comb begin
         current_next = current;
         unread_next  = unread;
         if (advance) begin
             current_next = 2'd0;
             unread_next  = 1'b0;
-        end else if (side_finish) begin
+        end else if (side_ready) begin
             current_next = 2'(current + 2'd1);
             unread_next  = miss_active;
         end else if (read_bundle) begin
@@ -166,7 +195,7 @@ module lsu_bank_control #(
     // Hold the freeze until the last read, the miss service and the forced drains are done
     assign npass_next  = advance ? input_npass : bundle_npass;
     assign work_next   = npass_next != 3'd0 && (unread_next || current_next != 2'(npass_next - 3'd1));
-    assign miss_next   = (miss_out && !done_start) || pass_miss;
+    assign miss_next   = (waiting && !done_start) || pass_miss;
     assign freeze_next = work_next || read_missed || miss_next || force_drain || (miss_active && !done_start);
 
     // Register the E4 pass index of the next read; a waiting miss reads its own pass, so it is left out here
@@ -175,8 +204,8 @@ module lsu_bank_control #(
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            frz_out          <= 1'b0;
-            miss_out         <= 1'b0;
+            held             <= 1'b0;
+            waiting          <= 1'b0;
             missed_to_result <= 1'b0;
             redo             <= 1'b0;
             current          <= '0;
@@ -185,8 +214,8 @@ module lsu_bank_control #(
             pending          <= '0;
             done_wait        <= 1'b0;
         end else begin
-            frz_out      <= freeze_next;
-            miss_out     <= miss_next;
+            held         <= freeze_next;
+            waiting      <= miss_next;
             redo         <= read_missed;
             current      <= current_next;
             unread       <= unread_next;
@@ -197,5 +226,20 @@ module lsu_bank_control #(
                 missed_to_result <= result_write;
         end
     end
+
+    // Keep separate pin copies of both flags, stored inverted so that the scan flop's QN output drives the
+    // pin straight; the own copies fan out to the whole bank
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            frz_out_n  <= 1'b1;
+            miss_out_n <= 1'b1;
+        end else begin
+            frz_out_n  <= !freeze_next;
+            miss_out_n <= !miss_next;
+        end
+    end
+
+    assign frz_out  = !frz_out_n;
+    assign miss_out = !miss_out_n;
 
 endmodule

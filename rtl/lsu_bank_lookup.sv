@@ -4,7 +4,6 @@ module lsu_bank_lookup (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         test_mode,
-    input  logic         freeze,
     input  logic         side,
     input  logic         result_write,
     input  logic         current_valid,
@@ -45,14 +44,14 @@ module lsu_bank_lookup (
 
     logic [ENTRY_BITS-1:0] entry [4];
     logic [3:0]   tag_match;
-    logic [3:0]   way_fetched;
+    logic [3:0]   way_readable;
     logic [63:0]  dirty_row;
     logic [127:0] way_data;
-    logic [15:0]  way_dirty;
     logic [15:0]  store_lanes;
     logic [15:0]  early_select;
     logic [127:0] early_data;
-    logic         readable;
+    logic [15:0]  take_way;
+    logic [127:0] kept_data;
 
     logic [127:0] result_data;
     logic [3:0]   result_slots;
@@ -69,7 +68,6 @@ module lsu_bank_lookup (
     always_comb begin
         for (int w = 0; w < 4; w++) begin
             lookup_ways[w] = entry[w][TAG_VALID];
-            way_fetched[w] = entry[w][TAG_FETCHED];
             tag_match[w]   = entry[w][TAG_VALID] && entry[w][TAG_BITS-1:0] == current_line[LINE_BITS-1:SET_BITS];
         end
     end
@@ -77,15 +75,11 @@ module lsu_bank_lookup (
     assign lookup_present = |tag_match;
     assign lookup_way     = {tag_match[3] | tag_match[2], tag_match[3] | tag_match[1]};
 
-    // Select the hit way's data and dirty bits
-    assign dirty_row = current_line[SET_BITS-1] ? dirty_read1 : dirty_read0;
-
+    // Select the hit way's data one-hot
     always_comb begin
-        way_data  = '0;
-        way_dirty = '0;
+        way_data = '0;
         for (int w = 0; w < 4; w++) begin
-            way_data  = way_data | (tag_match[w] ? data_read[128*w +: 128] : 128'h0);
-            way_dirty = way_dirty | (tag_match[w] ? dirty_row[16*w +: 16] : 16'h0);
+            way_data = way_data | ({128{tag_match[w]}} & data_read[128*w +: 128]);
         end
     end
 
@@ -108,9 +102,17 @@ module lsu_bank_lookup (
 
     assign merged_mask = early_select;
 
-    // Decide the hit; a load of a line not fetched needs every byte written
-    assign readable   = (|(tag_match & way_fetched)) || &(~current_lanes | way_dirty | forward_mask);
-    assign lookup_hit = current_valid && lookup_present && (current_store || readable);
+    // Decide each way's load hit beside the compare; a load of a line not fetched needs every byte written
+    assign dirty_row = current_line[SET_BITS-1] ? dirty_read1 : dirty_read0;
+
+    always_comb begin
+        for (int w = 0; w < 4; w++) begin
+            way_readable[w] = current_store || entry[w][TAG_FETCHED]
+                           || &(~current_lanes | dirty_row[16*w +: 16] | forward_mask);
+        end
+    end
+
+    assign lookup_hit = current_valid && |(tag_match & way_readable);
 
     // E5 result register
     lsu_clock_gate u_result_gate (
@@ -138,12 +140,20 @@ module lsu_bank_lookup (
         result_data <= merged_data;
     end
 
-    // Show the side result while frozen
-    assign res_data  = freeze ? merged_data : result_data;
-    assign res_slots = freeze ? (side ? current_loads : 4'h0) : result_slots;
+    // Show the side result or the E5 result register; the choice is registered, and only the hit way's
+    // bytes pass the last select
+    always_comb begin
+        for (int j = 0; j < 16; j++) begin
+            take_way[j]         = side && !early_select[j];
+            kept_data[8*j +: 8] = side ? early_data[8*j +: 8] : result_data[8*j +: 8];
+            res_data[8*j +: 8]  = take_way[j] ? way_data[8*j +: 8] : kept_data[8*j +: 8];
+        end
+    end
+
+    assign res_slots = side ? current_loads : result_slots;
     assign res_side  = side;
-    assign res_hit   = freeze ? (side && lookup_hit) : result_hit;
-    assign res_set   = freeze ? current_line[SET_BITS-1:0] : result_set;
-    assign res_way   = freeze ? lookup_way : result_way;
+    assign res_hit   = side ? lookup_hit : result_hit;
+    assign res_set   = side ? current_line[SET_BITS-1:0] : result_set;
+    assign res_way   = side ? lookup_way : result_way;
 
 endmodule

@@ -5,7 +5,8 @@ module lsu_bank_memory (
     input  logic         rst_n,
     input  logic         test_mode,
     input  logic         pass_read,
-    input  logic         read_data_needed,
+    input  logic         data_pass,
+    input  logic         pass_address,
     input  logic [7:0]   read_set,
     input  logic         victim,
     input  logic         preread,
@@ -44,17 +45,23 @@ module lsu_bank_memory (
     logic         fill_newline;
 
     logic [1:0]   tag_busy;
+    logic [1:0]   tag_command;
     logic [1:0]   tag_ce;
     logic [1:0]   tag_we;
     logic [7:0]   tag_addr [2];
     logic [63:0]  tag_wdata;
     logic [1:0]   queue_ce;
-    logic         queue_we;
+    logic [1:0]   queue_we;
+    logic [1:0]   queue_head;
+    logic         queue_empty;
     logic [7:0]   queue_set;
     logic [63:0]  queue_row;
 
     logic [3:0]   data_ce;
     logic [3:0]   data_we;
+    logic [3:0]   fill_hit;
+    logic [3:0]   command_hit;
+    logic [7:0]   pass_set;
     logic [7:0]   data_addr [4];
     logic [127:0] data_wdata;
     logic [127:0] fill_old;
@@ -70,8 +77,6 @@ module lsu_bank_memory (
     logic [63:0]  dirty_wmask;
     logic         dirty_clear;
     logic         command_read;
-    logic         preread_old;
-    logic         data_pass;
 
     logic [63:0]  victim_dirty_row;
     logic [19:0]  victim_low;
@@ -117,34 +122,40 @@ module lsu_bank_memory (
     end
 
     // Tag macros; they have no bit mask, so TAGWRITE is queued and done as a read and a write in cycles
-    // that no pass, VICTIM or SWEEP uses the macro
+    // that no VICTIM or SWEEP uses the macro. Pass reads need not block the queue: it empties before
+    // DONE's re-reads, and no other pass is read during a miss service.
     lsu_bank_tag_write u_tag_write (
         .clk        (clk),
         .rst_n      (rst_n),
         .test_mode  (test_mode),
         .tagwrite   (tagwrite),
+        .sweep      (sweep),
+        .victim     (victim),
         .cmd_set    (cmd_set),
         .cmd_way    (cmd_way),
         .cmd_tag    (cmd_tag),
         .cmd_fetched(cmd_fetched),
-        .macro_busy (tag_busy),
         .tag_read0  (tag_read0),
         .tag_read1  (tag_read1),
         .queue_ce   (queue_ce),
         .queue_we   (queue_we),
+        .queue_head (queue_head),
         .queue_set  (queue_set),
         .queue_row  (queue_row),
-        .idle       (tag_idle)
+        .idle       (queue_empty)
     );
 
+    assign tag_idle  = queue_empty;
     assign tag_wdata = sweep ? 64'h0 : queue_row;
 
+    // Take the command set for a command on the macro, else the queue head's set or the pass set
     always_comb begin
         for (int m = 0; m < 2; m++) begin
-            tag_busy[m] = pass_read || sweep || (victim && cmd_way[1] == 1'(m));
-            tag_ce[m]   = tag_busy[m] || queue_ce[m];
-            tag_we[m]   = sweep || (queue_we && queue_ce[m]);
-            tag_addr[m] = queue_ce[m] ? queue_set : ((victim || sweep) ? cmd_set : read_set);
+            tag_busy[m]    = sweep || (victim && cmd_way[1] == 1'(m));
+            tag_command[m] = tag_busy[m] || (tagwrite && queue_empty && cmd_way[1] == 1'(m));
+            tag_ce[m]      = pass_read || tag_busy[m] || queue_ce[m];
+            tag_we[m]      = sweep || queue_we[m];
+            tag_addr[m]    = tag_command[m] ? cmd_set : (queue_head[m] ? queue_set : read_set);
         end
     end
 
@@ -166,7 +177,8 @@ module lsu_bank_memory (
         .rdata(tag_read1)
     );
 
-    // Merge the fill under the dirty bytes; a new line had its dirty bits cleared at PREREAD
+    // Merge the fill under the dirty bytes; a new line takes the fill whole and has its dirty bits
+    // cleared by PREREAD
     assign fill_old       = data_read[128*fill_way +: 128];
     assign fill_dirty_row = fill_set[7] ? dirty_read1 : dirty_read0;
     assign fill_dirty     = fill_dirty_row[16*fill_way +: 16];
@@ -179,23 +191,20 @@ module lsu_bank_memory (
 
     // Data macros, each with its own address since a fill and a PREREAD can meet in one cycle; a new
     // line needs no old data, so its PREREAD reads nothing
-    assign preread_old  = preread && !cmd_newline;
-    assign command_read = victim || preread_old;
-    assign data_pass    = pass_read && read_data_needed;
+    assign command_read = victim || (preread && !cmd_newline);
     assign data_wdata   = fill ? fill_merged : head_data;
+    assign pass_set     = pass_address ? read_set : head_set;
 
+    // Select each address one-hot; a drain and a pass read never meet, so pass_set serves both
     always_comb begin
         for (int w = 0; w < 4; w++) begin
-            data_we[w] = (fill && fill_way == 2'(w)) || (drain && head_way == 2'(w));
-            data_ce[w] = data_we[w] || data_pass || (command_read && cmd_way == 2'(w));
-            if (fill && fill_way == 2'(w))
-                data_addr[w] = fill_set;
-            else if (drain)
-                data_addr[w] = head_set;
-            else if (command_read)
-                data_addr[w] = cmd_set;
-            else
-                data_addr[w] = read_set;
+            fill_hit[w]    = fill && fill_way == 2'(w);
+            command_hit[w] = command_read && cmd_way == 2'(w) && !fill_hit[w];
+            data_we[w]     = fill_hit[w] || (drain && head_way == 2'(w));
+            data_ce[w]     = data_we[w] || data_pass || command_hit[w];
+            data_addr[w]   = ({8{fill_hit[w]}} & fill_set)
+                           | ({8{command_hit[w]}} & cmd_set)
+                           | ({8{!fill_hit[w] && !command_hit[w]}} & pass_set);
         end
     end
 

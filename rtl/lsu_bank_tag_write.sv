@@ -5,15 +5,17 @@ module lsu_bank_tag_write (
     input  logic        rst_n,
     input  logic        test_mode,
     input  logic        tagwrite,
+    input  logic        sweep,
+    input  logic        victim,
     input  logic [7:0]  cmd_set,
     input  logic [1:0]  cmd_way,
     input  logic [17:0] cmd_tag,
     input  logic        cmd_fetched,
-    input  logic [1:0]  macro_busy,
     input  logic [63:0] tag_read0,
     input  logic [63:0] tag_read1,
     output logic [1:0]  queue_ce,
-    output logic        queue_we,
+    output logic [1:0]  queue_we,
+    output logic [1:0]  queue_head,
     output logic [7:0]  queue_set,
     output logic [63:0] queue_row,
     output logic        idle
@@ -32,10 +34,9 @@ module lsu_bank_tag_write (
     logic [7:0]  head_set;
     logic [1:0]  head_way;
     logic        empty;
-    logic [1:0]  target_way;
+    logic        head_busy;
     logic [31:0] new_entry;
     logic [63:0] old_row;
-    logic        free;
     logic        do_read;
     logic        do_write;
 
@@ -63,18 +64,23 @@ module lsu_bank_tag_write (
     assign new_entry  = {12'h0, 1'b1, head_entry[18:0]};
 
     // Read the head's row when its macro is free, then write it back with the new entry; an empty queue
-    // reads the row of a new TAGWRITE in its own cycle
-    assign empty      = count == 3'd0;
-    assign target_way = empty ? cmd_way : head_way;
-    assign free       = !macro_busy[target_way[1]];
-    assign do_read    = (empty ? tagwrite : !row_read) && free;
-    assign do_write   = row_read && free;
+    // reads the row of a new TAGWRITE in its own cycle, and no other command uses a macro then
+    assign empty     = count == 3'd0;
+    assign head_busy = sweep || (victim && cmd_way[1] == head_way[1]);
+    assign do_read   = empty ? tagwrite : (!row_read && !head_busy);
+    assign do_write  = row_read && !head_busy;
+
+    always_comb begin
+        for (int m = 0; m < 2; m++) begin
+            queue_head[m] = !empty && head_way[1] == 1'(m);
+            queue_ce[m]   = (empty && tagwrite && cmd_way[1] == 1'(m)) || (queue_head[m] && !head_busy);
+            queue_we[m]   = queue_head[m] && do_write;
+        end
+    end
 
     assign old_row   = head_way[1] ? tag_read1 : tag_read0;
     assign queue_row = head_way[0] ? {new_entry, old_row[31:0]} : {old_row[63:32], new_entry};
-    assign queue_set = empty ? cmd_set : head_set;
-    assign queue_we  = do_write;
-    assign queue_ce  = (do_read || do_write) ? (target_way[1] ? 2'b10 : 2'b01) : 2'b00;
+    assign queue_set = head_set;
     assign idle      = empty;
 
     // Queue control; a busy macro in the write cycle replaces the row on its outputs, so the read is repeated

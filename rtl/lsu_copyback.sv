@@ -34,7 +34,7 @@ module lsu_copyback (
     logic [7:0]       busy;
     logic [7:0]       dirty;
     logic [7:0]       queued;
-    logic [7:0][25:0] line_address;
+    logic [25:0]      line_address [8];
 
     // Victim capture stages
     logic             stage_victim;
@@ -67,7 +67,7 @@ module lsu_copyback (
     /* verilator lint_on UNUSEDSIGNAL */
     logic [63:0]      beat_mask;
     logic [2:0]       free_entry;
-    logic             bank_response;
+    logic             write_response;
 
     function automatic logic [2:0] lowest_index(input logic [7:0] bits);
         lowest_index = 3'd0;
@@ -80,7 +80,7 @@ module lsu_copyback (
     assign entry_free     = !(&busy);
     assign free_entry     = lowest_index(~busy);
     assign queued_entry   = lowest_index(queued);
-    assign bank_response  = axi_bvalid && port_ready;
+    assign write_response  = axi_bvalid && port_ready;
     assign victim_address = {vic_tag, capture_set};
 
     // Match a line against the copybacks still waiting for their response
@@ -134,7 +134,7 @@ module lsu_copyback (
                 busy[second_entry] <= 1'b0;
             if (issue_start)
                 queued[queued_entry] <= 1'b0;
-            if (bank_response) begin
+            if (write_response) begin
                 busy[axi_bid]  <= 1'b0;
                 dirty[axi_bid] <= 1'b0;
             end

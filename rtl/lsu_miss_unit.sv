@@ -89,18 +89,19 @@ module lsu_miss_unit
     logic              port_ready;
 
     // Bank inputs
-    logic [3:0][25:0]  bank_line;
-    logic [3:0][3:0]   bank_ways;
+    logic [25:0]       bank_line [4];
+    logic [3:0]        bank_ways [4];
+    logic [1:0]        bank_way [4];
     logic [3:0]        bank_fetch;
-    logic [3:0][3:0]   same_line;
+    logic              same_line;
     logic [3:0]        primary;
     logic [3:0]        line_fetch;
 
     // Tracker, one entry for each bank's line
     logic [3:0]        entry_valid;
-    logic [3:0][25:0]  entry_line;
-    logic [3:0][3:0]   entry_ways;
-    logic [3:0][1:0]   entry_way;
+    logic [25:0]       entry_line [4];
+    logic [3:0]        entry_ways [4];
+    logic [1:0]        entry_way [4];
     logic [3:0]        entry_present;
     logic [3:0]        entry_fetch;
     logic [3:0]        entry_victim;
@@ -159,7 +160,7 @@ module lsu_miss_unit
     logic [1:0]        command_way;
     logic              command_newline;
     logic [1:0]        read_entry;
-    logic [25:0]       read_line;
+    logic              sweep_command;
 
     function automatic logic [1:0] lowest_index(input logic [3:0] bits);
         lowest_index = 2'd0;
@@ -183,8 +184,14 @@ module lsu_miss_unit
         tree_victim = {pair, upper};
     endfunction
 
-    assign bank_line = miss_line;
-    assign bank_ways = miss_ways;
+    always_comb begin
+        for (int b = 0; b < 4; b++) begin
+            bank_line[b] = miss_line[b*26 +: 26];
+            bank_ways[b] = miss_ways[b*4 +: 4];
+            bank_way[b]  = miss_way[b*2 +: 2];
+        end
+    end
+
     assign all_empty = &sb_empty;
 
     // Sweep the tags after reset
@@ -201,6 +208,8 @@ module lsu_miss_unit
 
     // Start a service the cycle after the first miss, since another bank can
     // still miss in the first frozen cycle. One line can already be read.
+    // After DONE, a bank holds its miss until its queued tag writes are done,
+    // so a new service waits until every miss has dropped.
     assign detect        = state == STATE_IDLE && !sweeping && miss_valid != 4'd0;
     assign bank_fetch    = ~miss_store | miss_present;
     assign early_request = miss_valid & bank_fetch;
@@ -225,8 +234,10 @@ module lsu_miss_unit
                     if (done_issue)
                         state <= STATE_GUARD;
                 end
-                default:
-                    state <= STATE_IDLE;
+                STATE_GUARD: begin
+                    if (miss_valid == 4'd0)
+                        state <= STATE_IDLE;
+                end
             endcase
         end
     end
@@ -237,10 +248,10 @@ module lsu_miss_unit
             primary[b]    = miss_valid[b];
             line_fetch[b] = 1'b0;
             for (int j = 0; j < 4; j++) begin
-                same_line[j][b] = j == b || bank_line[j] == bank_line[b];
-                if (miss_valid[j] && same_line[j][b] && bank_fetch[j])
+                same_line = j == b || bank_line[j] == bank_line[b];
+                if (miss_valid[j] && same_line && bank_fetch[j])
                     line_fetch[b] = 1'b1;
-                if (j != b && miss_valid[j] && same_line[j][b]
+                if (j != b && miss_valid[j] && same_line
                     && (early_entry[j] || (!early_entry[b] && j < b)))
                     primary[b] = 1'b0;
             end
@@ -257,15 +268,18 @@ module lsu_miss_unit
     );
 
     always_ff @(posedge capture_clock) begin
-        entry_line <= bank_line;
-        entry_ways <= bank_ways;
+        for (int b = 0; b < 4; b++) begin
+            entry_line[b] <= bank_line[b];
+            entry_ways[b] <= bank_ways[b];
+        end
     end
 
     // Entry flags
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             entry_valid    <= 4'd0;
-            entry_way      <= '0;
+            for (int b = 0; b < 4; b++)
+                entry_way[b] <= 2'd0;
             entry_present  <= 4'd0;
             entry_fetch    <= 4'd0;
             entry_victim   <= 4'd0;
@@ -274,7 +288,8 @@ module lsu_miss_unit
             entry_prepared <= 4'd0;
         end else if (state == STATE_CAPTURE) begin
             entry_valid    <= primary;
-            entry_way      <= miss_way;
+            for (int b = 0; b < 4; b++)
+                entry_way[b] <= bank_way[b];
             entry_present  <= miss_present;
             entry_fetch    <= line_fetch;
             entry_victim   <= 4'd0;
@@ -314,7 +329,6 @@ module lsu_miss_unit
                      && (read_free || !entry_fetch[scan_entry]);
     assign read_load  = early_send || (scan_pass && entry_fetch[scan_entry]);
     assign read_entry = state == STATE_IDLE ? early_bank : scan_entry;
-    assign read_line  = check_line;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -339,7 +353,7 @@ module lsu_miss_unit
     );
 
     always_ff @(posedge read_clock) begin
-        axi_araddr <= {read_line, 6'd0};
+        axi_araddr <= {check_line, 6'd0};
         axi_arid   <= {2'b00, read_entry};
     end
 
@@ -374,7 +388,7 @@ module lsu_miss_unit
         for (int i = 0; i < 4; i++) begin
             if (2'(i) != choice_entry && entry_valid[i] && entry_line[i][7:0] == choice_set
                 && (entry_present[i] || entry_chosen[i]))
-                taken[entry_way[i]] = 1'b1;
+                taken = taken | 4'b0001 << entry_way[i];
         end
         open_ways = ~entry_ways[choice_entry] & ~taken;
         if (entry_present[choice_entry]) begin
@@ -390,14 +404,16 @@ module lsu_miss_unit
     end
 
     // Pseudo-LRU, cleared by the sweep and updated by hits and installs
+    assign sweep_command = cmd_op == CMD_SWEEP;
+
     lsu_plru u_plru (
         .clk           (clk),
         .hit_valid     (lru_valid),
         .hit_set       (lru_set),
         .hit_way       (lru_way),
-        .install_valid (cmd_op == CMD_SWEEP || choice_write),
-        .install_clear (cmd_op == CMD_SWEEP),
-        .install_set   (cmd_op == CMD_SWEEP ? cmd_set : choice_set),
+        .install_valid (sweep_command || choice_write),
+        .install_clear (sweep_command),
+        .install_set   (sweep_command ? cmd_set : choice_set),
         .install_way   (choice_way),
         .read_set      (choice_set),
         .read_state    (tree_read)
@@ -520,7 +536,7 @@ module lsu_miss_unit
     assign axi_rready     = port_ready;
     assign axi_bready     = port_ready;
     assign status_service = state == STATE_CAPTURE || state == STATE_SERVE;
-    assign status_sweep   = cmd_op == CMD_SWEEP;
+    assign status_sweep   = sweep_command;
 
     // Refill buffer and installs
     lsu_miss_refill u_refill (
@@ -535,7 +551,7 @@ module lsu_miss_unit
         .start          (state == STATE_CAPTURE),
         .install_enable (prepare_complete),
         .entry_present  (entry_present),
-        .entry_way      (entry_way),
+        .entry_way      ({entry_way[3], entry_way[2], entry_way[1], entry_way[0]}),
         .direct_start         (direct_start),
         .buffer_preread       (buffer_preread),
         .buffer_preread_entry (buffer_preread_entry),

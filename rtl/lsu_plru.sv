@@ -20,13 +20,13 @@ module lsu_plru (
     logic [31:0]           hit_set_q;
     logic [7:0]            hit_way_q;
     logic [3:0]            source_valid;
-    logic [3:0][7:0]       source_set;
-    logic [3:0][2:0]       source_touch;
-    logic [3:0][2:0]       source_value;
-    logic [3:0][2:0]       source_write;
-    logic [3:0][15:0]      high_hot;
-    logic [3:0][2:0][15:0] low_one;
-    logic [3:0][2:0][15:0] low_zero;
+    logic [7:0]            source_set [4];
+    logic [2:0]            source_touch [4];
+    logic [2:0]            source_value [4];
+    logic [2:0]            source_write [4];
+    logic [15:0]           high_hot [4];
+    logic [15:0]           low_one [12];
+    logic [15:0]           low_zero [12];
 
     // Register the hits, which come late in the cycle from the banks
     always_ff @(posedge clk) begin
@@ -58,8 +58,8 @@ module lsu_plru (
     always_comb begin
         for (int s = 0; s < 4; s++) begin
             source_write[s] = source_valid[s] ? source_touch[s] : 3'b000;
-            for (int t = s + 1; t < 4; t++) begin
-                if (source_valid[t] && source_set[t] == source_set[s])
+            for (int t = 0; t < 4; t++) begin
+                if (t > s && source_valid[t] && source_set[t] == source_set[s])
                     source_write[s] = source_write[s] & ~source_touch[t];
             end
         end
@@ -68,13 +68,10 @@ module lsu_plru (
     // Decode each port's set in halves, with the bits to set or clear in the low half
     always_comb begin
         for (int s = 0; s < 4; s++) begin
-            for (int h = 0; h < 16; h++)
-                high_hot[s][h] = source_set[s][7:4] == 4'(h);
+            high_hot[s] = 16'd1 << source_set[s][7:4];
             for (int i = 0; i < 3; i++) begin
-                for (int l = 0; l < 16; l++) begin
-                    low_one[s][i][l]  = source_write[s][i] && source_value[s][i] && source_set[s][3:0] == 4'(l);
-                    low_zero[s][i][l] = source_write[s][i] && !source_value[s][i] && source_set[s][3:0] == 4'(l);
-                end
+                low_one[s*3+i]  = (source_write[s][i] && source_value[s][i]) ? 16'd1 << source_set[s][3:0] : 16'd0;
+                low_zero[s*3+i] = (source_write[s][i] && !source_value[s][i]) ? 16'd1 << source_set[s][3:0] : 16'd0;
             end
         end
     end
@@ -89,8 +86,8 @@ module lsu_plru (
             clear_bits = 3'b000;
             for (int i = 0; i < 3; i++) begin
                 for (int s = 0; s < 4; s++) begin
-                    set_bits[i]   = set_bits[i] | (high_hot[s][k/16] & low_one[s][i][k%16]);
-                    clear_bits[i] = clear_bits[i] | (high_hot[s][k/16] & low_zero[s][i][k%16]);
+                    set_bits[i]   = set_bits[i] | (high_hot[s][k/16] & low_one[s*3+i][k%16]);
+                    clear_bits[i] = clear_bits[i] | (high_hot[s][k/16] & low_zero[s*3+i][k%16]);
                 end
             end
         end

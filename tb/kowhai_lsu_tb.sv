@@ -415,6 +415,8 @@ module kowhai_lsu_tb;
     u_l2.w_stall_pct = 0;
     u_l2.b_delay_min = 2;
     u_l2.b_delay_max = 2;
+    u_l2.commit_on_response = 0;
+    u_l2.hold_line = -1;
     u_ref.l2_latency = latency;
   endtask
 
@@ -629,7 +631,7 @@ module kowhai_lsu_tb;
     logic [31:0] address;
     logic [31:0] ones_address;
     int zeros_cases;
-    $display("random: seed %0d, random bundles over four sets, L2 latency jitter, burst reordering and ready stalls, covers DR-9", seed);
+    $display("random: seed %0d, random bundles over four sets, L2 latency jitter, burst and write response reordering and ready stalls, covers DR-9", seed);
     u_l2.latency = 6;
     u_l2.latency_jitter = 40;
     u_l2.beat_gap_pct = 15;
@@ -639,6 +641,7 @@ module kowhai_lsu_tb;
     u_l2.w_stall_pct = 30;
     u_l2.b_delay_min = 1;
     u_l2.b_delay_max = 40;
+    u_l2.commit_on_response = 1;
     checked_mode(0);
     zeros_cases = 0;
     for (int i = 0; i < 1000; i++) begin
@@ -681,7 +684,8 @@ module kowhai_lsu_tb;
     read_back(0, 4, 0, 5);
     read_back(32'h2AAAA, 1, 0, 5);
     read_back(32'h3FFFF, 1, 0, 5);
-    $display("random: footprint read back at cycle %0d, L2 latency %0d to %0d", cycle, u_l2.latency_min, u_l2.latency_max);
+    $display("random: footprint read back at cycle %0d, L2 latency %0d to %0d, %0d write responses out of order", cycle,
+             u_l2.latency_min, u_l2.latency_max, u_l2.responses_reordered);
   endtask
 
   // Conflicts and in-bundle rules
@@ -925,10 +929,333 @@ module kowhai_lsu_tb;
     return int'(u_ref.tag_of[set][way]);
   endfunction
 
+  // Model findings, each on a cache emptied by a core reset
+  longint mark_reads = 0;
+  longint mark_writes = 0;
+
+  task automatic fresh_cache();
+    quiesce();
+    core_reset_assert();
+    wait_cycles(4);
+    core_reset_release();
+    wait_sweep();
+    l2_steady(L2_LATENCY);
+    checked_mode(1);
+  endtask
+
+  function automatic void push_load(input int s, input logic [31:0] address);
+    bundle_new();
+    bundle_load(s, address, 16'hFFFF);
+    bundle_push();
+  endfunction
+
+  function automatic void push_store(input int s, input logic [31:0] address, input logic [15:0] enables,
+                                     input logic [127:0] data);
+    bundle_new();
+    bundle_store(s, address, enables, data);
+    bundle_push();
+  endfunction
+
+  function automatic void push_line(input logic [31:0] line);
+    bundle_new();
+    for (int s = 0; s < 4; s++)
+      bundle_load(s, line + 32'(16 * s), 16'hFFFF);
+    bundle_push();
+  endfunction
+
+  function automatic void traffic_mark();
+    mark_reads = u_ref.line_reads;
+    mark_writes = u_ref.line_writes;
+  endfunction
+
+  // Check the line reads and copybacks on AXI since the last mark
+  function automatic void traffic_expect(input string what, input int reads, input int writes);
+    if (u_ref.line_reads - mark_reads != reads || u_ref.line_writes - mark_writes != writes)
+      fail($sformatf("%s: %0d line reads and %0d copybacks, expected %0d and %0d", what,
+                     u_ref.line_reads - mark_reads, u_ref.line_writes - mark_writes, reads, writes));
+    else
+      $display("miss: %s, %0d line reads and %0d copybacks as expected", what, reads, writes);
+    traffic_mark();
+  endfunction
+
+  function automatic void l2_expect_line(input string what, input logic [31:0] line, input int first, input int last);
+    int wrong;
+    wrong = 0;
+    for (int i = first; i <= last; i++)
+      if (u_l2.peek(line + 32'(i)) != u_ref.read_byte(line + 32'(i))) begin
+        if (wrong == 0)
+          fail($sformatf("%s: L2 byte %h is %h, expected %h", what, line + 32'(i), u_l2.peek(line + 32'(i)),
+                         u_ref.read_byte(line + 32'(i))));
+        wrong++;
+      end
+    if (wrong == 0)
+      $display("miss: %s, L2 bytes %h to %h as expected", what, line + 32'(first), line + 32'(last));
+  endfunction
+
+  task automatic case_copyback_twice();
+    longint start;
+    $display("miss: copyback_twice, 10000 stored, evicted dirty, stored again while the L2 holds the first write response, evicted again");
+    fresh_cache();
+    u_l2.commit_on_response = 1;
+    u_l2.hold_line = 32'h0001_0000 >> 6;
+    u_l2.hold_cycles = 400;
+    u_l2.hold_released = -1;
+    traffic_mark();
+    push_store(0, 32'h0001_0000, 16'h0001, 128'h11);
+    push_load(0, 32'h0001_4000);
+    push_load(0, 32'h0001_8000);
+    push_load(0, 32'h0001_c000);
+    push_load(0, 32'h0002_0000);
+    push_store(0, 32'h0001_0000, 16'h0001, 128'h22);
+    push_load(0, 32'h0002_4000);
+    push_load(0, 32'h0002_8000);
+    push_load(0, 32'h0002_c000);
+    push_load(0, 32'h0003_0000);
+    push_load(0, 32'h0001_0000);
+
+    // Check that the write-allocate waited for the held response
+    start = cycle;
+    while (u_l2.hold_released < 0 && cycle - start < 3000)
+      @(posedge clk);
+    if (u_l2.hold_released < 0)
+      fail("copyback_twice: the first copyback of 10000 never reached the L2");
+    else if (u_ref.line_reads - mark_reads != 4)
+      fail($sformatf("copyback_twice: %0d line reads before the held write response, expected 4", u_ref.line_reads - mark_reads));
+    else
+      $display("miss: copyback_twice, first write response held to cycle %0d with no line read after the store", u_l2.hold_released);
+    quiesce();
+    traffic_expect("copyback_twice", 9, 2);
+    if (u_l2.peek(32'h0001_0000) != 8'h22)
+      fail($sformatf("copyback_twice: L2 byte 10000 is %h after both copybacks, expected 22", u_l2.peek(32'h0001_0000)));
+    l2_expect_line("copyback_twice", 32'h0001_0000, 0, 63);
+  endtask
+
+  task automatic case_two_misses_one_set();
+    $display("miss: two_misses_one_set, loads of 8000 (bank 0) and c010 (bank 1) miss empty set 0 in one bundle");
+    fresh_cache();
+    traffic_mark();
+    bundle_new();
+    bundle_load(0, 32'h0000_8000, 16'hFFFF);
+    bundle_load(1, 32'h0000_c010, 16'hFFFF);
+    bundle_push();
+    quiesce();
+    traffic_expect("two_misses_one_set, both lines fetched", 2, 0);
+    bundle_new();
+    bundle_load(2, 32'h0000_8020, 16'hFFFF);
+    bundle_load(3, 32'h0000_c000, 16'hFFFF);
+    bundle_push();
+    push_load(0, 32'h0000_c010);
+    push_load(1, 32'h0000_8000);
+    push_line(32'h0000_8000);
+    push_line(32'h0000_c000);
+    quiesce();
+    traffic_expect("two_misses_one_set, both lines reloaded in different ways", 0, 0);
+
+    // A write-allocate and a fetch in one set
+    bundle_new();
+    bundle_store(0, 32'h0000_8040, 16'hFFFF, random_data());
+    bundle_load(1, 32'h0000_c050, 16'hFFFF);
+    bundle_push();
+    quiesce();
+    traffic_expect("two_misses_one_set, a store allocates 8040 and a load fetches c040 in set 1", 1, 0);
+    bundle_new();
+    bundle_load(0, 32'h0000_8040, 16'hFFFF);
+    bundle_load(1, 32'h0000_c050, 16'hFFFF);
+    bundle_load(2, 32'h0000_c040, 16'hFFFF);
+    bundle_push();
+    quiesce();
+    traffic_expect("two_misses_one_set, both set 1 lines reloaded", 0, 0);
+
+    // Two misses in a full set
+    push_load(0, 32'h0001_0000);
+    push_load(0, 32'h0001_4000);
+    quiesce();
+    traffic_expect("two_misses_one_set, set 0 filled", 2, 0);
+    $display("miss: two_misses_one_set, the victims in full set 0 depend on the order within the bundle, line reads and copybacks counted only");
+    checked_mode(0);
+    bundle_new();
+    bundle_load(0, 32'h0001_8000, 16'hFFFF);
+    bundle_load(1, 32'h0001_c010, 16'hFFFF);
+    bundle_push();
+    quiesce();
+    traffic_expect("two_misses_one_set, 18000 and 1c000 replace two clean lines of full set 0", 2, 0);
+    push_line(32'h0001_8000);
+    push_line(32'h0001_c000);
+    quiesce();
+    traffic_expect("two_misses_one_set, both lines reloaded in different ways", 0, 0);
+  endtask
+
+  task automatic case_present_line_not_victim();
+    $display("miss: present_line_not_victim, set 0 full with write-allocated 10000 in the pseudo-LRU way, one bundle refills it and misses 20010");
+    fresh_cache();
+    traffic_mark();
+    push_store(0, 32'h0001_0000, 16'h0001, 128'h5a);
+    push_load(0, 32'h0001_4000);
+    push_load(0, 32'h0001_8000);
+    push_load(0, 32'h0001_c000);
+    quiesce();
+    traffic_expect("present_line_not_victim, set 0 filled", 3, 0);
+    $display("miss: present_line_not_victim, the way of 20000 depends on the order within the bundle, line reads and copybacks counted only");
+    checked_mode(0);
+    for (int i = 0; i < 2; i++) begin
+      bundle_new();
+      bundle_load(0, 32'h0001_0000, 16'hFFFF);
+      bundle_load(1, 32'h0002_0010, 16'hFFFF);
+      bundle_push();
+    end
+    quiesce();
+    traffic_expect("present_line_not_victim, 10000 refilled in its way and 20000 in another, nothing copied back", 2, 0);
+    push_line(32'h0001_0000);
+    push_line(32'h0002_0000);
+    quiesce();
+    traffic_expect("present_line_not_victim, both lines reloaded", 0, 0);
+
+    // Push set 0 out and check that the stored byte reached the L2
+    push_load(0, 32'h0003_4000);
+    push_load(0, 32'h0003_8000);
+    push_load(0, 32'h0003_c000);
+    push_load(0, 32'h0004_0000);
+    quiesce();
+    traffic_expect("present_line_not_victim, set 0 replaced, 10000 the only dirty line", 4, 1);
+    if (u_l2.peek(32'h0001_0000) != 8'h5a)
+      fail($sformatf("present_line_not_victim: L2 byte 10000 is %h, expected 5a", u_l2.peek(32'h0001_0000)));
+    l2_expect_line("present_line_not_victim", 32'h0001_0000, 0, 63);
+    push_line(32'h0001_0000);
+    quiesce();
+  endtask
+
+  task automatic case_miss_then_younger_store();
+    $display("miss: miss_then_younger_store, a load misses at E5 on write-allocated 6000 while the next bundle stores all of its granule in bank 0");
+    fresh_cache();
+    traffic_mark();
+    push_store(0, 32'h0000_6000, 16'h000F, 128'hd3d2d1d0);
+    push_load(0, 32'h0000_6000);
+    bundle_new();
+    bundle_store(0, 32'h0000_6000, 16'hFFFF, 128'hbfbebdbc_bbbab9b8_b7b6b5b4_b3b2b1b0);
+    bundle_store(1, 32'h0000_7000, 16'hFFFF, 128'hcfcecdcc_cbcac9c8_c7c6c5c4_c3c2c1c0);
+    bundle_push();
+    bundle_new();
+    bundle_load(0, 32'h0000_6000, 16'hFFFF);
+    bundle_load(1, 32'h0000_7000, 16'hFFFF);
+    bundle_push();
+    quiesce();
+    traffic_expect("miss_then_younger_store", 1, 0);
+
+    // The younger bundle's first pass in bank 0 loads the bytes that the refill brings
+    $display("miss: miss_then_younger_store, the same with a load of the unfetched bytes of 6040 first in the younger bundle");
+    push_store(0, 32'h0000_6040, 16'h000F, random_data());
+    push_load(0, 32'h0000_6040);
+    bundle_new();
+    bundle_load(1, 32'h0000_6044, 16'h0FFF);
+    bundle_store(0, 32'h0000_6040, 16'hFFFF, random_data());
+    bundle_store(2, 32'h0000_7040, 16'hFFFF, random_data());
+    bundle_push();
+    bundle_new();
+    bundle_load(0, 32'h0000_6040, 16'hFFFF);
+    bundle_load(1, 32'h0000_7040, 16'hFFFF);
+    bundle_load(2, 32'h0000_6044, 16'hFFFF);
+    bundle_push();
+    quiesce();
+    traffic_expect("miss_then_younger_store with a younger load", 1, 0);
+  endtask
+
+  task automatic case_store_after_eviction();
+    byte unsigned original [16];
+    $display("miss: store_after_eviction, 20010 (bank 1) misses in full set 0 and evicts dirty 10000 while a store to 10000 (bank 0) is in E4");
+    fresh_cache();
+    for (int i = 0; i < 16; i++)
+      original[i] = u_l2.peek(32'h0001_0000 + 32'(i));
+    traffic_mark();
+    push_load(0, 32'h0001_0000);
+    push_store(1, 32'h0001_0014, 16'h000F, random_data());
+    push_load(0, 32'h0001_4000);
+    push_load(0, 32'h0001_8000);
+    push_load(0, 32'h0001_c000);
+    quiesce();
+    traffic_expect("store_after_eviction, set 0 filled", 4, 0);
+    push_load(0, 32'h0002_0010);
+    push_store(0, 32'h0001_0000, 16'hFFFF, 128'h9f9e9d9c_9b9a9998_97969594_93929190);
+    bundle_new();
+    bundle_load(0, 32'h0001_0000, 16'hFFFF);
+    bundle_load(1, 32'h0002_0000, 16'hFFFF);
+    bundle_push();
+    quiesce();
+    traffic_expect("store_after_eviction, 10000 copied back, then allocated again by the store", 1, 1);
+
+    // The store must not reach the L2 with the eviction
+    for (int i = 0; i < 16; i++)
+      if (u_l2.peek(32'h0001_0000 + 32'(i)) != original[i])
+        fail($sformatf("store_after_eviction: L2 byte %h changed by the copyback, the store came after the eviction", 32'h0001_0000 + i));
+    l2_expect_line("store_after_eviction, first copyback", 32'h0001_0010, 0, 47);
+
+    // Push set 0 out and compare both lines in the L2
+    $display("miss: store_after_eviction, the last bundle met two lines of set 0, line reads and copybacks counted only");
+    checked_mode(0);
+    push_load(0, 32'h0003_4000);
+    push_load(0, 32'h0003_8000);
+    push_load(0, 32'h0003_c000);
+    push_load(0, 32'h0004_0000);
+    quiesce();
+    traffic_expect("store_after_eviction, set 0 replaced, 10000 the only dirty line", 4, 1);
+    l2_expect_line("store_after_eviction, second copyback", 32'h0001_0000, 0, 63);
+    l2_expect_line("store_after_eviction, the line that replaced 10000", 32'h0002_0000, 0, 63);
+    push_line(32'h0001_0000);
+    push_line(32'h0002_0000);
+    quiesce();
+    traffic_expect("store_after_eviction, both lines read back", 2, 0);
+  endtask
+
+  // Stores about one miss service, then one partial store a bundle to bank 0 until forced
+  // drains. The frozen cycles of those steps show the occupancy that the service left.
+  task automatic case_occupancy_after_service();
+    string scenario_name [3];
+    longint checked;
+    longint drains;
+    scenario_name[0] = "a store misses at E5 in bank 0 and is replayed, three stores behind";
+    scenario_name[1] = "a load misses as a side pass in bank 0, two stores behind it";
+    scenario_name[2] = "a load misses at E5 in bank 1, three stores in bank 0 behind";
+    $display("miss: store-buffer occupancy after a miss service, seen in the forced drains that follow");
+    fresh_cache();
+    warm(0, 1, 60, 8);
+    settle(STORE_BUFFER_DEPTH + 8);
+    for (int scenario = 0; scenario < 3; scenario++) begin
+      checked = u_ref.steps_checked;
+      drains = u_ref.steps_with_drains;
+      if (scenario != 1) begin
+        bundle_new();
+        if (scenario == 0)
+          bundle_store(0, line_address(9, 70), 16'h00FF, random_data());
+        else
+          bundle_load(1, line_address(9, 72) + 32'h10, 16'hFFFF);
+        bundle_push();
+      end
+      bundle_new();
+      if (scenario == 1)
+        bundle_load(3, line_address(9, 71), 16'hFFFF);
+      else
+        bundle_store(3, line_address(0, 63), 16'h0FF0, random_data());
+      bundle_store(0, line_address(0, 60), 16'h00FF, random_data());
+      bundle_store(1, line_address(0, 61), 16'h00FF, random_data());
+      bundle_push();
+      for (int i = 0; i < STORE_BUFFER_DEPTH + 4; i++) begin
+        bundle_new();
+        bundle_store(i % 4, line_address(0, 60 + i % 8), 16'h0FF0, random_data());
+        bundle_push();
+      end
+      settle(STORE_BUFFER_DEPTH + 8);
+      if (u_ref.steps_checked - checked < STORE_BUFFER_DEPTH || u_ref.steps_with_drains - drains < 2)
+        fail($sformatf("occupancy after a miss service: %0d steps checked, %0d with forced drains", u_ref.steps_checked - checked,
+                       u_ref.steps_with_drains - drains));
+      else
+        $display("miss: %s, %0d steps checked after the service, %0d with forced drains", scenario_name[scenario],
+                 u_ref.steps_checked - checked, u_ref.steps_with_drains - drains);
+    end
+  endtask
+
   task automatic test_miss();
     logic [31:0] line;
     int victim;
-    $display("miss: misses, dirty copybacks, write-allocate and partial refill (DR-4), misses back to back and to an evicted line (DR-1)");
+    $display("miss: misses, dirty copybacks, write-allocate and partial refill (DR-4), misses back to back and to an evicted line (DR-1), protocol model findings");
     l2_steady(L2_LATENCY);
     checked_mode(1);
 
@@ -1089,6 +1416,14 @@ module kowhai_lsu_tb;
     read_back(victim, 1, 50, 1);
     read_back(8, 1, 120, 5);
     $display("miss: %0d line reads and %0d copybacks, each against the tag model", u_ref.line_reads, u_ref.copybacks_checked);
+
+    // Protocol model findings
+    case_copyback_twice();
+    case_two_misses_one_set();
+    case_present_line_not_victim();
+    case_miss_then_younger_store();
+    case_store_after_eviction();
+    case_occupancy_after_service();
   endtask
 
   // Forced drains

@@ -43,6 +43,9 @@ module lsu_tb_l2 (
   int          w_stall_pct = 0;
   int          b_delay_min = 2;
   int          b_delay_max = 2;
+  int          commit_on_response = 0;
+  int          hold_line = -1;
+  int          hold_cycles = 0;
   int unsigned seed = 32'h1234_5678;
 
   // Results read by the testbench
@@ -52,6 +55,8 @@ module lsu_tb_l2 (
   int          latency_max = 0;
   int          outstanding_reads = 0;
   int          outstanding_writes = 0;
+  int          responses_reordered = 0;
+  longint      hold_released = -1;
   longint      cycle = 0;
 
   byte unsigned memory [int unsigned];
@@ -79,6 +84,9 @@ module lsu_tb_l2 (
   int unsigned response_line [$];
   int          response_id [$];
   longint      response_due [$];
+  logic [511:0] response_data [$];
+  logic [63:0] response_strobe [$];
+  logic        response_held [$];
   int          b_active = 0;
 
   // Handshake stability
@@ -148,6 +156,9 @@ module lsu_tb_l2 (
     response_line.delete();
     response_id.delete();
     response_due.delete();
+    response_data.delete();
+    response_strobe.delete();
+    response_held.delete();
     active = 0;
     beat = 0;
     b_active = 0;
@@ -194,9 +205,12 @@ module lsu_tb_l2 (
       fail($sformatf("write address %h is not line aligned", axi_awaddr));
     if (axi_awid < 4'd8)
       fail($sformatf("write id %0d is not a copyback entry", axi_awid));
-    foreach (pending_id[i])
+    foreach (pending_id[i]) begin
       if (pending_id[i] == int'(axi_awid))
         fail($sformatf("write id %0d reused while outstanding", axi_awid));
+      if (pending_line[i] == axi_awaddr >> 6)
+        fail($sformatf("line %h written again before the write response of its earlier copyback", axi_awaddr));
+    end
     if (pending_line.size() >= 8)
       fail("more than eight writes outstanding");
     aw_line.push_back(axi_awaddr >> 6);
@@ -215,22 +229,54 @@ module lsu_tb_l2 (
     w_strobe.push_back(axi_wstrb);
   endfunction
 
-  // Commit each burst once its address and four beats are in
+  function automatic void write_line(input int unsigned line, input logic [511:0] data, input logic [63:0] strobe);
+    for (int i = 0; i < 64; i++)
+      if (strobe[i])
+        memory[(line << 6) + 32'(i)] = data[8*i +: 8];
+  endfunction
+
+  // Take each burst once its address and four beats are in
+  // A burst is written at once, or with commit_on_response when its response is sent, so that
+  // responses sent out of order also reorder the writes to memory.
   function automatic void commit_writes();
+    logic [511:0] data;
+    logic [63:0] strobe;
+    longint due;
+    logic held;
     while (aw_line.size() > 0 && w_data.size() >= 4) begin
       for (int k = 0; k < 4; k++) begin
-        for (int i = 0; i < 16; i++)
-          if (w_strobe[0][i])
-            memory[(aw_line[0] << 6) + 32'(16 * k + i)] = w_data[0][8*i +: 8];
+        data[128*k +: 128] = w_data[0];
+        strobe[16*k +: 16] = w_strobe[0];
         void'(w_data.pop_front());
         void'(w_strobe.pop_front());
       end
+      if (commit_on_response == 0)
+        write_line(aw_line[0], data, strobe);
+      due = cycle + b_delay_min + ((b_delay_max > b_delay_min) ? int'(next_random() % (b_delay_max - b_delay_min + 1)) : 0);
+      held = (hold_line >= 0 && aw_line[0] == hold_line);
+      if (held) begin
+        due = cycle + hold_cycles;
+        hold_line = -1;
+      end
       response_line.push_back(aw_line[0]);
       response_id.push_back(aw_id[0]);
-      response_due.push_back(cycle + b_delay_min + ((b_delay_max > b_delay_min) ? int'(next_random() % (b_delay_max - b_delay_min + 1)) : 0));
+      response_due.push_back(due);
+      response_data.push_back(data);
+      response_strobe.push_back(strobe);
+      response_held.push_back(held);
       void'(aw_line.pop_front());
       void'(aw_id.pop_front());
     end
+  endfunction
+
+  // Pick the write response due first, in any order of the bursts
+  function automatic int pick_response();
+    int best;
+    best = -1;
+    foreach (response_due[i])
+      if (response_due[i] <= cycle + 1 && (best < 0 || response_due[i] < response_due[best]))
+        best = i;
+    return best;
   endfunction
 
   function automatic void release_write(input int id);
@@ -351,15 +397,26 @@ module lsu_tb_l2 (
 
       // Drive write responses
       if (!(axi_bvalid && !axi_bready)) begin
+        int index;
         axi_bvalid <= 1'b0;
-        if (response_due.size() > 0 && response_due[0] <= cycle + 1) begin
+        index = pick_response();
+        if (index >= 0) begin
           axi_bvalid <= 1'b1;
-          axi_bid <= 4'(response_id[0]);
+          axi_bid <= 4'(response_id[index]);
           axi_bresp <= 2'd0;
           b_active = 1;
-          void'(response_line.pop_front());
-          void'(response_id.pop_front());
-          void'(response_due.pop_front());
+          if (index > 0)
+            responses_reordered++;
+          if (commit_on_response != 0)
+            write_line(response_line[index], response_data[index], response_strobe[index]);
+          if (response_held[index])
+            hold_released = cycle;
+          response_line.delete(index);
+          response_id.delete(index);
+          response_due.delete(index);
+          response_data.delete(index);
+          response_strobe.delete(index);
+          response_held.delete(index);
         end
       end
 

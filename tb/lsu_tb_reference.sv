@@ -35,6 +35,7 @@ module lsu_tb_reference (
     logic [3:0][2:0] stores;
     logic [3:0][3:0] store_pass;
     logic [3:0][3:0] full_pass;
+    logic [3:0][3:0] miss_pass;
     logic            side_miss;
     logic            last_miss;
     logic            store_miss;
@@ -282,6 +283,101 @@ module lsu_tb_reference (
     return longest;
   endfunction
 
+  // Find the one miss service of a step: -1 for the E5 bundle's last passes, k for side
+  // passes k of the E4 bundle, -2 when several services follow one another
+  function automatic int single_service(input step_t older, input step_t current);
+    int last;
+    int side;
+    last = 0;
+    side = -1;
+    for (int b = 0; b < 4; b++) begin
+      if (older.passes[b] != 0 && older.miss_pass[b][older.passes[b] - 1])
+        last = 1;
+      for (int k = 0; k + 1 < int'(current.passes[b]); k++)
+        if (current.miss_pass[b][k]) begin
+          if (side >= 0 && side != k)
+            return -2;
+          side = k;
+        end
+    end
+    if (last != 0)
+      return (side >= 0) ? -2 : -1;
+    return side;
+  endfunction
+
+  // Walk one bank from the end of a miss service. The flush empties the buffer. Every bank
+  // then reads the current pass of the E4 bundle again, one edge after the replay of the
+  // waiting missed passes, whose stores enter the buffer at that first edge.
+  function automatic void service_walk(input int bank, input step_t current, input step_t younger, input int first,
+                                       input int replay, input int stop, output int need, output int left);
+    int count;
+    int passes;
+    int capable;
+    int pass;
+    int pending;
+    passes = int'(current.passes[bank]);
+    count = 0;
+    need = -1;
+    left = 0;
+    for (int j = 0; j < 96; j++) begin
+      pass = first + j;
+      capable = (passes == 0 || pass > passes - 1) ? 1 : int'(current.full_pass[bank][pass]);
+      if (capable != 0 && count > 0)
+        count--;
+      if (j == 0)
+        count += replay;
+      else if (passes > 0 && pass - 1 <= passes - 2)
+        count += int'(current.store_pass[bank][pass - 1]);
+      pending = 0;
+      for (int i = 0; i < passes; i++)
+        if (i >= ((pass < passes - 1) ? pass : passes - 1) && current.store_pass[bank][i])
+          pending++;
+      if (need < 0 && (passes == 0 || pass >= passes - 1) && count + pending + int'(younger.stores[bank]) <= STORE_BUFFER_DEPTH)
+        need = j;
+      if (j == stop)
+        left = count;
+      if (need >= 0 && j >= stop)
+        break;
+    end
+  endfunction
+
+  // Set the occupancy after a step with one miss service
+  function automatic void after_service(input step_t older, input step_t current, input step_t younger, input int service);
+    int first [4];
+    int replay [4];
+    int passes;
+    int missed;
+    int need;
+    int left;
+    int longest;
+    longest = 0;
+    for (int b = 0; b < 4; b++) begin
+      passes = int'(current.passes[b]);
+      if (service < 0) begin
+        missed = (older.passes[b] != 0) && older.miss_pass[b][older.passes[b] - 1];
+        replay[b] = missed && older.store_pass[b][older.passes[b] - 1];
+      end else begin
+        missed = (service < passes - 1) && current.miss_pass[b][service];
+        replay[b] = missed && current.store_pass[b][service];
+      end
+
+      // A bank without a waiting miss finished the side pass on its outputs in the first frozen cycle
+      if (missed != 0)
+        first[b] = service + 1;
+      else if (service + 2 < passes)
+        first[b] = service + 2;
+      else
+        first[b] = passes - 1;
+      service_walk(b, current, younger, first[b], replay[b], -1, need, left);
+      if (need > longest)
+        longest = need;
+    end
+    for (int b = 0; b < 4; b++) begin
+      service_walk(b, current, younger, first[b], replay[b], longest, need, left);
+      entries[b] = left;
+    end
+  endfunction
+
   // Close the step that ended at this edge
   function automatic void close_step();
     if (step_open == 0)
@@ -304,21 +400,22 @@ module lsu_tb_reference (
   // Start the step whose bundles just moved into the bank stages
   function automatic void open_step();
     int flush;
+    int service;
     int quiet;
     int cost;
     flush = (stage[5].last_miss || stage[4].side_miss) ? 1 : 0;
-    if ((stage[5].last_miss && stage[5].has_store) || (stage[4].side_miss && stage[4].has_store))
-      synced = 0;
-
-    // A store finished as a side pass in the first cycle of a miss freeze may or may not be
-    // replayed after the flush, so the occupancy is known again only after a quiet stretch
-    if (stage[5].last_miss)
-      for (int b = 0; b < 4; b++)
-        for (int k = 0; k + 1 < int'(stage[4].passes[b]); k++)
-          if (stage[4].store_pass[b][k])
-            synced = 0;
     step_eligible = (exact_timing != 0 && deterministic != 0 && synced != 0 && flush == 0) ? 1 : 0;
     step_model = predict_step(stage[5], stage[4], stage[3], flush);
+
+    // Follow the occupancy through one miss service, and lose it when services follow one
+    // another with stores about, until a quiet stretch
+    if (flush != 0) begin
+      service = single_service(stage[5], stage[4]);
+      if (service >= -1)
+        after_service(stage[5], stage[4], stage[3], service);
+      else if (stage[5].has_store || stage[4].has_store)
+        synced = 0;
+    end
     if (step_model > 0)
       steps_with_passes++;
     if (step_forced != 0)
@@ -562,6 +659,7 @@ module lsu_tb_reference (
       for (int k = 0; k < pass_count[b]; k++)
         if (pass_miss[b][k]) begin
           line = pass_granule[b][k] >> 2;
+          step.miss_pass[b][k] = 1;
           if (pass_store[b][k])
             step.store_miss = 1;
           if (k < pass_count[b] - 1) begin
