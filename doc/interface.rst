@@ -223,7 +223,7 @@ AXI behaviour
 ~~~~~~~~~~~~~
 
 * Reads: ``ARLEN`` 3, ``ARSIZE`` 4, ``ARBURST`` INCR, a line-aligned
-  ``ARADDR``, ``ARID`` the miss tracker entry (0 to 7). At most eight reads
+  ``ARADDR``, ``ARID`` the miss tracker entry (0 to 3). At most four reads
   are outstanding. ``axi_rready`` is high whenever ``rst_n`` is released.
   The block needs a read data interleaving depth of one: a burst's four beats
   arrive in order and are not interleaved with another burst's, while bursts
@@ -251,7 +251,11 @@ A reset of ``ring_rst_n`` alone clears the ring node and abandons a register
 access in flight. A write that has reached the core domain still takes place,
 and no response is sent for it. The cache keeps running.
 
-Neither port takes a transfer while the logic behind it is in reset. After
+Neither port takes a transfer while the logic behind it is in reset. The
+ring port samples its first flit at the third rising edge of ``ring_clk``
+after ``ring_rst_n`` rises, and it drops flits until it first sees
+``ring_in_valid`` low, so the rest of a frame cut by the reset is neither
+taken nor passed on. After
 each reset ends, an access in the first cycle that is not frozen is served
 normally.
 
@@ -386,10 +390,10 @@ and must be at least 100.
 * A miss event is one frozen stretch in which one or more lines are fetched.
   ``L`` is the L2 latency in cycles, from the edge that takes the read address
   to the edge that takes the first data beat, and ``lines`` the number of
-  lines fetched. ``F`` is the block's fixed miss overhead, 8 cycles.
+  lines fetched. ``F`` is the block's fixed miss overhead, 5 cycles.
 
 The model holds when the L2 streams each burst's beats back to back, when
 ``L`` is at least ``STORE_BUFFER_DEPTH + 8``, and when no copyback waits for
-room. A miss event that fetches no line (write-allocate only) costs 6 cycles
+room. A miss event that fetches no line (write-allocate only) costs 7 cycles
 plus the largest store-buffer occupancy at its start, and the workload does not
 use one.

@@ -304,8 +304,11 @@ pass that misses in the first frozen cycle waits for the next miss service.
 Top miss service
 ----------------
 
-The top's miss tracker has eight entries. When any ``miss_out`` is set it
-takes the waiting lines of all four banks (one a bank, duplicates merged),
+The top's miss tracker has four entries, not the eight of the original
+estimate: a bank holds one waiting miss, so a service never has more than
+four lines, and the lines of a bundle's later passes come in later services.
+When any ``miss_out`` is set it takes the waiting lines of all four banks
+(one a bank, duplicates merged),
 chooses each victim from the set's valid bits and pseudo-LRU state (3 bits a
 set in flops), and then:
 

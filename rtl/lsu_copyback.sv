@@ -83,7 +83,7 @@ module lsu_copyback (
     assign write_response  = axi_bvalid && port_ready;
     assign victim_address = {vic_tag, capture_set};
 
-    // Match a line against the copybacks still waiting for their response
+    // Match the waiting copybacks
     always_comb begin
         check_hit = 1'b0;
         for (int e = 0; e < 8; e++) begin
@@ -92,7 +92,7 @@ module lsu_copyback (
         end
     end
 
-    // Follow each victim from VICTIM to its second row
+    // Follow each victim's rows
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             stage_victim  <= 1'b0;
@@ -117,7 +117,7 @@ module lsu_copyback (
         end
     end
 
-    // Keep each entry until a clean victim is dropped or its response arrives
+    // Allocate, commit and free entries
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             busy   <= 8'd0;
@@ -141,7 +141,7 @@ module lsu_copyback (
         end
     end
 
-    // Hold each entry's line address for the check
+    // Line addresses for the check
     for (genvar e = 0; e < 8; e++) begin : g_address
         logic        address_clock;
         logic [25:0] address;
@@ -160,7 +160,7 @@ module lsu_copyback (
         assign line_address[e] = address;
     end
 
-    // Line RAM: victim rows take the port, write beats read between them
+    // Line RAM, victim rows first
     assign ram_write   = stage_first || stage_second;
     assign issue_start = !issue_active && (|queued) && !ram_write;
     assign beat_load   = issue_active && issue_row_ready && issue_beat != 3'd4 && (!axi_wvalid || axi_wready);
@@ -187,7 +187,7 @@ module lsu_copyback (
         .rdata (ram_data)
     );
 
-    // Mask RAMs: mask bits 45:0, then mask bits 63:46 with the line address
+    // Mask RAMs: mask 45:0, then mask 63:46 and the line address
     lsu_cbmask_ram u_mask_low (
         .clk          (clk),
         .read_enable  (issue_start),
@@ -212,7 +212,7 @@ module lsu_copyback (
 
     assign beat_mask = {mask_high[17:0], mask_low};
 
-    // Step through the beats of one entry at a time
+    // Issue one entry at a time
     assign issue_finish = issue_active && issue_beat == 3'd4 && !address_load
                        && (!axi_wvalid || axi_wready) && (!axi_awvalid || axi_awready);
 
@@ -242,7 +242,7 @@ module lsu_copyback (
         end
     end
 
-    // Write address, from the mask RAM read at the start
+    // Write address
     logic address_clock;
 
     lsu_clock_gate u_address_gate (
@@ -271,7 +271,7 @@ module lsu_copyback (
         end
     end
 
-    // Write data, two beats from each row
+    // Write data
     logic data_clock;
 
     lsu_clock_gate u_data_gate (

@@ -71,7 +71,7 @@ module lsu_miss_refill (
 
     assign beat_accept = axi_rvalid && port_ready;
 
-    // Lines in the buffer that wait for their install
+    // Buffered lines waiting
     assign waiting       = arrived & ~installed;
     assign waiting_entry = lowest_index(waiting);
     assign waiting_next  = waiting & ~(4'b0001 << buffer_entry);
@@ -92,7 +92,7 @@ module lsu_miss_refill (
 
     assign direct_start = beat_accept && beat_count == 2'd0 && direct_ready[axi_rid];
 
-    // Count the beats of each burst
+    // Receive the beats
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             beat_count     <= 2'd0;
@@ -119,7 +119,7 @@ module lsu_miss_refill (
         end
     end
 
-    // Keep the last two beats for the row write
+    // Last two beats
     logic receive_clock;
 
     lsu_clock_gate u_receive_gate (
@@ -152,7 +152,7 @@ module lsu_miss_refill (
         end
     end
 
-    // Refill RAM: odd beats write a row, installs read between them
+    // Refill RAM, writes first
     assign ram_write    = receive_valid && receive_beat[0];
     assign ram_free     = !ram_write;
     assign buffer_start = step == STEP_IDLE && install_enable && waiting != 4'd0 && !direct_busy && ram_free;
@@ -181,7 +181,7 @@ module lsu_miss_refill (
         .rdata (ram_data)
     );
 
-    // Step through the two rows of a buffered line
+    // Install from the buffer
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             step         <= STEP_IDLE;
@@ -218,7 +218,7 @@ module lsu_miss_refill (
         end
     end
 
-    // Ask for PREREAD one cycle ahead of the first fill
+    // PREREAD ahead of the first fill
     assign buffer_preread       = buffer_start || buffer_chain;
     assign buffer_preread_entry = buffer_chain ? next_entry : waiting_entry;
 

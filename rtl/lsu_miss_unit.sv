@@ -97,7 +97,7 @@ module lsu_miss_unit
     logic [3:0]        primary;
     logic [3:0]        line_fetch;
 
-    // Tracker, one entry for each bank's line
+    // Tracker, one entry a bank
     logic [3:0]        entry_valid;
     logic [25:0]       entry_line [4];
     logic [3:0]        entry_ways [4];
@@ -170,7 +170,7 @@ module lsu_miss_unit
         end
     endfunction
 
-    // Walk the tree, turning away from a pair or way that is taken
+    // Walk the tree around taken ways
     function automatic logic [1:0] tree_victim(input logic [2:0] tree, input logic [3:0] open);
         logic pair;
         logic upper;
@@ -206,10 +206,10 @@ module lsu_miss_unit
         end
     end
 
-    // Start a service the cycle after the first miss, since another bank can
-    // still miss in the first frozen cycle. One line can already be read.
-    // After DONE, a bank holds its miss until its queued tag writes are done,
-    // so a new service waits until every miss has dropped.
+    // Start a service one cycle after the first miss, because another bank
+    // can still miss in the first frozen cycle, and read one line at once.
+    // After DONE a bank holds its miss until its queued tag writes are done,
+    // so the next service waits for every miss to drop.
     assign detect        = state == STATE_IDLE && !sweeping && miss_valid != 4'd0;
     assign bank_fetch    = ~miss_store | miss_present;
     assign early_request = miss_valid & bank_fetch;
@@ -242,7 +242,7 @@ module lsu_miss_unit
         end
     end
 
-    // Merge equal lines into the entry of the bank that ranks first
+    // Merge equal lines, the early read's bank first
     always_comb begin
         for (int b = 0; b < 4; b++) begin
             primary[b]    = miss_valid[b];
@@ -309,7 +309,7 @@ module lsu_miss_unit
         end
     end
 
-    // Flush the store buffers until all report empty
+    // Flush the store buffers
     assign flush_issue = (detect || state == STATE_CAPTURE || (state == STATE_SERVE && !flush_done)) && !all_empty;
 
     always_ff @(posedge clk) begin
@@ -321,7 +321,7 @@ module lsu_miss_unit
             flush_done <= 1'b1;
     end
 
-    // Check each entry against the copyback buffer, in order, and read it
+    // Check and read the entries in order
     assign scan_entry = lowest_index(entry_valid & ~entry_checked);
     assign check_line = state == STATE_IDLE ? bank_line[early_bank] : entry_line[scan_entry];
     assign read_free  = !axi_arvalid || axi_arready;
@@ -361,9 +361,8 @@ module lsu_miss_unit
     assign axi_arsize  = 3'd4;
     assign axi_arburst = 2'd1;
 
-    // Choose victims in entry order, so that a second line of one set sees
-    // the first one's way as taken and most recently used. A full set reads
-    // the tree first and takes a second cycle.
+    // Choose victims in entry order. A full set reads the tree first and
+    // takes a second cycle.
     assign choice_entry   = lowest_index(entry_valid & ~entry_chosen);
     assign choice_set     = entry_line[choice_entry][7:0];
     assign choice_pending = state == STATE_SERVE && (entry_valid & ~entry_chosen) != 4'd0;
@@ -403,7 +402,7 @@ module lsu_miss_unit
         end
     end
 
-    // Pseudo-LRU, cleared by the sweep and updated by hits and installs
+    // Pseudo-LRU
     assign sweep_command = cmd_op == CMD_SWEEP;
 
     lsu_plru u_plru (
@@ -419,9 +418,8 @@ module lsu_miss_unit
         .read_state    (tree_read)
     );
 
-    // Prepare each entry after the flush: VICTIM when its victim is valid,
-    // then its tag. An entry whose victim is chosen in this cycle goes on
-    // at once. The flag holds the core while a victim waits for room.
+    // Prepare the entries after the flush. The flag holds the core while a
+    // victim waits for a copyback entry.
     assign prepare_entry    = lowest_index(entry_valid & ~entry_prepared);
     assign prepare_complete = state == STATE_SERVE && (entry_valid & ~entry_prepared) == 4'd0;
     assign prepare_ready    = state == STATE_SERVE && (flush_done || all_empty) && !prepare_complete
@@ -443,10 +441,10 @@ module lsu_miss_unit
             victim_done <= 1'b0;
     end
 
-    // Finish once every fetched line is installed
+    // Finish the service
     assign done_issue = prepare_complete && (entry_valid & entry_fetch & ~installed) == 4'd0;
 
-    // Command register, with a burst that installs at once taking over last
+    // Command register
     always_comb begin
         command       = CMD_NOP;
         command_entry = prepare_entry;
@@ -476,6 +474,7 @@ module lsu_miss_unit
             command_way     = (victim_issue || tag_issue) ? prepare_way : entry_way[command_entry];
             command_newline = !entry_present[command_entry];
         end
+        // Let a burst that installs at once override last, as its ID comes late
         if (direct_start) begin
             command_set     = entry_line[axi_rid[1:0]][7:0];
             command_way     = entry_way[axi_rid[1:0]];

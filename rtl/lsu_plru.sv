@@ -13,7 +13,8 @@ module lsu_plru (
     output logic [2:0]  read_state
 );
 
-    // Bit 0 picks pair {2,3} when set, bit 1 way 1 of {0,1}, bit 2 way 3 of {2,3}
+    // Bit 0 picks pair {2,3} when set, bit 1 way 1 of {0,1}, bit 2 way 3 of
+    // {2,3}. There is no reset, since the sweep after reset clears every set.
     logic [2:0] state [256];
 
     logic [3:0]            hit_valid_q;
@@ -28,7 +29,7 @@ module lsu_plru (
     logic [15:0]           low_one [12];
     logic [15:0]           low_zero [12];
 
-    // Register the hits, which come late in the cycle from the banks
+    // Register the late hits
     always_ff @(posedge clk) begin
         hit_valid_q <= hit_valid;
         hit_set_q   <= hit_set;
@@ -53,8 +54,7 @@ module lsu_plru (
         end
     end
 
-    // Apply the ports in bank order by dropping the bits that a later port
-    // of the same set writes again
+    // Apply the ports in bank order
     always_comb begin
         for (int s = 0; s < 4; s++) begin
             source_write[s] = source_valid[s] ? source_touch[s] : 3'b000;
@@ -65,7 +65,7 @@ module lsu_plru (
         end
     end
 
-    // Decode each port's set in halves, with the bits to set or clear in the low half
+    // Decode the sets in halves
     always_comb begin
         for (int s = 0; s < 4; s++) begin
             high_hot[s] = 16'd1 << source_set[s][7:4];

@@ -32,6 +32,7 @@ module lsu_ring_node (
 
     state_t      state;
     logic        core_ready;
+    logic        framed;
     logic        ack_seen;
     logic        in_valid;
     logic [1:0]  in_index;
@@ -63,13 +64,23 @@ module lsu_ring_node (
         .q     (ack_seen)
     );
 
+    // Find frame starts after a reset
+    // Flits that arrive before the first idle cycle after a ring reset are
+    // dropped, since they belong to a frame whose header was lost in reset.
+    always_ff @(posedge ring_clk) begin
+        if (!ring_rst_n)
+            framed <= 1'b0;
+        else if (!ring_in_valid)
+            framed <= 1'b1;
+    end
+
     // Register the ring input
     always_ff @(posedge ring_clk) begin
         if (!ring_rst_n) begin
             in_valid <= 1'b0;
             in_index <= 2'd0;
         end else begin
-            in_valid <= ring_in_valid;
+            in_valid <= ring_in_valid && framed;
             if (in_valid && in_index != 2'd2)
                 in_index <= in_index + 2'd1;
             else
