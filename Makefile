@@ -49,6 +49,9 @@ build/%/reports/synth_cells.txt: build/%/synth.v flow/synth/report.tcl
 
 # Floorplan, power grid and placement
 -include flow/place.mk
+
+# Rev B, held for the B stepping
+include eco/eco.mk
 BANK_EARLY_INPUT ?= build/lsu_bank/synth.v
 
 # Sources, design and bench of each level

@@ -1,0 +1,76 @@
+Rev B RTL patches
+=================
+
+Rev B is the B stepping of Kowhai-LSU. Its two functional changes came after
+netlist freeze, so ``rtl/`` stays at rev A and make rebuilds the frozen
+database from it. Rev B's RTL is a copy of ``rtl/`` with the two patches in
+this folder applied. Run:
+
+.. code-block:: sh
+
+   make revb-rtl
+
+This copies ``rtl/`` to ``build/revb/rtl`` and applies the patches with
+``patch -p1`` in the order of the table. Each patch keeps one line of
+context, so that edits elsewhere in the file do not break it, and is applied
+without fuzz. The target fails, and writes no reject file, when a patch no
+longer applies exactly. After any change to ``lsu_bank_control.sv`` or
+``lsu_request_stage.sv``, run the target again to check that both still
+apply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - level
+     - module
+     - outputs that change
+   * - ``bank_drain_threshold.patch``
+     - ``lsu_bank``
+     - ``lsu_bank_control``
+     - ``frz_out``, and the cycles in which ``drain`` is asserted
+   * - ``top_shared_load.patch``
+     - ``kowhai_lsu``
+     - ``lsu_request_stage``
+     - ``req_pass``, ``req_npass``
+
+Neither patch adds a flop, a port or a clock gate. The cell counts and the
+margin against each level's ECO limit are in the run record "Rev B: size of
+the two ECOs".
+
+Forced drains two entries before full
+-------------------------------------
+
+The bank counts its store-buffer entries plus the store passes of the
+bundles in E4 and E5 that are not yet in the buffer. In rev A it forces
+drains, with freeze, while that count plus the store passes of the bundle
+in E3 exceeds ``STORE_BUFFER_DEPTH``. Rev B compares with
+``STORE_BUFFER_DEPTH - 2``. The buffer then always keeps two entries free,
+which is the room a bundle with two stores to one bank needs. The patch
+changes both forms of the comparison, the one for a cycle without a drain
+and the one that allows for the drain of the same cycle, which is one
+higher.
+
+The smallest working depth rises by two, from five to seven entries, so
+the accepted range of 8 to 24 stays safe.
+
+Shared load pass in a cluster
+-----------------------------
+
+In rev A every load is a pass of its own in each bank that it uses. In rev
+B, when slots 0 and 1, or slots 2 and 3, are both loads and read the same
+16-byte granule in one bundle, the higher slot takes the pass number of the
+lower slot in that bank, and the bank's pass count drops by one. The load
+passes that follow, and the store passes, move down by one. Loads of
+different clusters keep their own passes.
+
+Nothing else needs to change. A bank serves a pass for the union of the
+lanes of its slots, returns the whole granule on its result bus and marks
+every slot of the pass in ``res_slots``. The return stage takes each slot's
+lanes from the bank that serves them. A pair such as slot 0 at ``0x108``
+and slot 1 at ``0x0F8`` therefore shares the read of granule ``0x100`` in
+bank 0, and each slot still gets its own window.
+
+The granule compare reuses the line compares that the stores' shared
+passes already need, so the patch adds only the pairing terms and the
+changed pass counts.
