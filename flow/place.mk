@@ -55,7 +55,7 @@ endef
 
 pd_lefs = $(TECH_LEF) $(SC_LEFS) $(call macro_lefs,$(1))
 pd_lefs_lsu_bank = $(call pd_lefs,$(BANK_MACROS))
-pd_lefs_kowhai_lsu = $(call pd_lefs,$(TOP_MACROS)) build/lsu_bank/3_place.lef
+pd_lefs_kowhai_lsu = $(call pd_lefs,$(TOP_MACROS)) $(abspath build/lsu_bank/3_place.lef)
 
 $(eval $(call pd_level,lsu_bank,bank,))
 $(eval $(call pd_level,kowhai_lsu,top,build/lsu_bank/3_place.lef build/lsu_bank/3_place_SS.lib))

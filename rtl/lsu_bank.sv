@@ -66,8 +66,10 @@ module lsu_bank #(
     logic             result_write;
     logic             side;
     logic             store_finish;
+    logic             store_entering;
     logic             buffer_write;
     logic             drain;
+    logic             drain_request;
     logic             pass_read;
     logic             data_pass;
     logic             pass_address;
@@ -76,7 +78,6 @@ module lsu_bank #(
     logic             tagwrite;
     logic             tag_idle;
     logic             sweep;
-    logic             fill;
 
     logic [2:0]       input_npass;
     logic [2:0]       input_nstore;
@@ -163,16 +164,17 @@ module lsu_bank #(
         .result_write    (result_write),
         .side            (side),
         .store_finish    (store_finish),
+        .store_entering  (store_entering),
         .buffer_write    (buffer_write),
         .drain           (drain),
+        .drain_request   (drain_request),
         .pass_read       (pass_read),
         .data_pass       (data_pass),
         .pass_address    (pass_address),
         .victim          (victim),
         .preread         (preread),
         .tagwrite        (tagwrite),
-        .sweep           (sweep),
-        .fill            (fill)
+        .sweep           (sweep)
     );
 
     lsu_bank_input u_input (
@@ -244,7 +246,7 @@ module lsu_bank #(
         .read_data_needed(read_data_needed),
         .youngest        (youngest),
         .tail            (tail),
-        .store_finish    (store_finish),
+        .store_entering  (store_entering),
         .current_valid   (current_valid),
         .current_line    (current_line),
         .current_lanes   (current_lanes),
@@ -275,6 +277,7 @@ module lsu_bank #(
         .write_data    (merged_data),
         .write_mask    (merged_mask),
         .drain         (drain),
+        .drain_request (drain_request),
         .compare_line  (read_line),
         .youngest      (youngest),
         .tail          (tail),
@@ -333,7 +336,7 @@ module lsu_bank #(
         .preread         (preread),
         .tagwrite        (tagwrite),
         .sweep           (sweep),
-        .fill            (fill),
+        .fill_valid      (fill_valid),
         .drain           (drain),
         .cmd_set         (cmd_set),
         .cmd_way         (cmd_way),
@@ -345,6 +348,7 @@ module lsu_bank #(
         .head_way        (head_way),
         .head_data       (head_data),
         .head_mask       (head_mask),
+        .buffer_empty    (sb_empty),
         .tag_read0       (tag_read0),
         .tag_read1       (tag_read1),
         .data_read       (data_read),

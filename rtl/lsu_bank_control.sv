@@ -30,16 +30,17 @@ module lsu_bank_control #(
     output logic       result_write,
     output logic       side,
     output logic       store_finish,
+    output logic       store_entering,
     output logic       buffer_write,
     output logic       drain,
+    output logic       drain_request,
     output logic       pass_read,
     output logic       data_pass,
     output logic       pass_address,
     output logic       victim,
     output logic       preread,
     output logic       tagwrite,
-    output logic       sweep,
-    output logic       fill
+    output logic       sweep
 );
 
     import lsu_pkg::CMD_NOP;
@@ -55,10 +56,9 @@ module lsu_bank_control #(
     logic       frz_out_n;
     logic       miss_out_n;
 
-    logic       frozen_other;
-    logic       missed_other;
+    logic       other_clear;
+    logic       miss_clear;
     logic       miss_active;
-    logic [2:0] op;
     logic       nop;
     logic       flush;
     logic       done;
@@ -77,10 +77,25 @@ module lsu_bank_control #(
     logic       tag_ready;
     logic       replay_read;
     logic       first_read;
-    logic [3:0] read_terms;
     logic       held_data_read;
-    logic       drain_free;
-    logic       drain_held;
+    logic       read_if_clear;
+    logic       read_held;
+    logic       read_if_done;
+    logic       read_if_no_miss;
+    logic       data_if_clear;
+    logic       data_held;
+    logic       data_if_done;
+    logic       data_if_no_miss;
+    logic       drain_if_flush;
+    logic       drain_if_clear;
+    logic       drain_if_frozen;
+    logic       load_held;
+    logic       load_if_done;
+    logic       finish_held;
+    logic       finish_if_clear;
+    logic       result_held;
+    logic       store_held;
+    logic       store_if_clear;
     logic       pass_miss;
     logic       read_missed;
     logic       read_bundle;
@@ -99,22 +114,22 @@ module lsu_bank_control #(
     logic [2:0] stores_added;
     logic       force_drain;
 
-    // Decode the flags of the other levels once; they arrive late
-    assign frozen_other = |frz_in;
-    assign missed_other = |miss_in;
-    assign advance      = !(held || frozen_other);
-    assign miss_active  = waiting || missed_other;
+    // Decode the flags of the other levels once; they and the commands arrive late, so every signal that
+    // must act on them in this cycle takes them in a last select over candidates of registered state
+    assign other_clear = !(|frz_in);
+    assign miss_clear  = !(|miss_in);
+    assign advance     = !held && other_clear;
+    assign miss_active = waiting || !miss_clear;
 
-    // Decode commands; none act during reset
-    assign op       = rst_n ? cmd_op : CMD_NOP;
-    assign nop      = op == CMD_NOP;
-    assign flush    = op == CMD_FLUSH;
-    assign victim   = op == CMD_VICTIM;
-    assign preread  = op == CMD_PREREAD;
-    assign tagwrite = op == CMD_TAGWRITE;
-    assign sweep    = op == CMD_SWEEP;
-    assign done     = op == CMD_DONE;
-    assign fill     = rst_n && fill_valid;
+    // Decode commands; a macro write during reset needs no gate, since the sweep that follows clears the
+    // tags and dirty bits
+    assign nop      = cmd_op == CMD_NOP;
+    assign flush    = cmd_op == CMD_FLUSH;
+    assign victim   = cmd_op == CMD_VICTIM;
+    assign preread  = cmd_op == CMD_PREREAD;
+    assign tagwrite = cmd_op == CMD_TAGWRITE;
+    assign sweep    = cmd_op == CMD_SWEEP;
+    assign done     = cmd_op == CMD_DONE;
 
     // Start the re-reads of DONE once the queued tag writes are in; every bank sees the same commands, so all
     // banks start together
@@ -129,38 +144,65 @@ module lsu_bank_control #(
     assign first_read    = input_npass != 3'd0;
 
     // Finish the pass on the macro outputs
-    assign finish       = side_ready || redo || (advance && current_valid);
-    assign result_write = advance || (redo && missed_to_result);
+    assign finish_held     = side_ready || redo;
+    assign finish_if_clear = !held && current_valid;
+    assign result_held     = redo && missed_to_result;
+    assign store_held      = current_valid && current_store && (side_ready || redo);
+    assign store_if_clear  = current_valid && current_store && !held;
+
+    assign finish       = finish_held || (finish_if_clear && other_clear);
+    assign result_write = advance || result_held;
     assign side         = side_ready || (redo && !missed_to_result);
-    assign store_finish = current_valid && current_store && (side_ready || redo || advance);
+    assign store_finish = store_held || (store_if_clear && other_clear);
     assign buffer_write = store_finish && lookup_hit;
     assign pass_miss    = finish && current_valid && !lookup_hit;
+
+    // A store on the macro outputs enters the buffer at every edge that loads the next pass, so the
+    // forward check of that pass needs no late flag
+    assign store_entering = current_valid && current_store && (side_ready || redo || !held);
 
     // Select the pass from registered state: every bank holds its flag through a miss service, so DONE's
     // re-reads take the missed or E4 pass while the E3 pass is taken only without frozen work
     assign select_missed = waiting;
     assign select_first  = !held;
 
-    // Read candidates from registered state, each taken by one late flag or command
-    assign read_terms = {!held && first_read && !frozen_other,
-                         held && replay_read,
-                         held && tag_ready && done,
-                         side_ready && !missed_other};
+    // Read the E3 pass when nothing freezes, the held replay, DONE's re-read, or the next side pass when no
+    // other bank misses
+    assign read_if_clear   = !held && first_read;
+    assign read_held       = held && replay_read;
+    assign read_if_done    = held && tag_ready;
+    assign read_if_no_miss = side_ready;
+    assign data_if_clear   = read_if_clear && read_data_needed;
+    assign data_held       = read_held && read_data_needed;
+    assign data_if_done    = read_if_done && read_data_needed;
+    assign data_if_no_miss = read_if_no_miss && read_data_needed;
 
-    assign load_pass = advance || redo || (tag_ready && (done || done_wait)) || (side_ready && !missed_other);
-    assign pass_read = rst_n && |read_terms;
-    assign data_pass = rst_n && read_data_needed && |read_terms;
+    assign pass_read = (read_if_clear && other_clear) || read_held || (read_if_done && done)
+                    || (read_if_no_miss && miss_clear);
+    assign data_pass = (data_if_clear && other_clear) || data_held || (data_if_done && done)
+                    || (data_if_no_miss && miss_clear);
 
-    // Drain candidates: under the own flag a frozen cycle reads only its held work, and a freeze from
-    // elsewhere reads nothing
-    assign held_data_read = read_data_needed && (side_ready || replay_read);
-    assign drain_free     = !buffer_empty && !waiting && (held ? !held_data_read : !(first_read && read_data_needed));
-    assign drain_held     = !buffer_empty && !waiting && !(held && held_data_read);
-    assign drain          = rst_n && !fill_valid
-                         && ((flush && !buffer_empty) || (nop && !missed_other && (frozen_other ? drain_held : drain_free)));
+    assign load_held    = redo || (tag_ready && done_wait);
+    assign load_if_done = tag_ready;
+    assign load_pass    = advance || load_held || (load_if_done && done) || (side_ready && miss_clear);
 
-    // Give the data macros the pass address in every cycle that can read them; a drain never meets a read
-    assign pass_address = held ? (done || (nop && held_data_read)) : (first_read && read_data_needed && !frozen_other);
+    // Drain on FLUSH, or when no bank misses and the data macros are not read: under the own flag a frozen
+    // cycle reads only its held work, and a freeze from elsewhere reads nothing
+    assign held_data_read  = read_data_needed && (side_ready || replay_read);
+    assign drain_if_flush  = !buffer_empty;
+    assign drain_if_clear  = !buffer_empty && !waiting && (held ? !held_data_read : !data_if_clear);
+    assign drain_if_frozen = !buffer_empty && !waiting && !(held && held_data_read);
+
+    assign drain = !fill_valid && ((flush && drain_if_flush)
+                                || (nop && miss_clear && (other_clear ? drain_if_clear : drain_if_frozen)));
+
+    // Give the data macros the pass address in every cycle that can read them; a drain, a fill or a command
+    // never meets such a cycle
+    assign pass_address = (held && done) || data_held || (data_if_no_miss && miss_clear)
+                       || (data_if_clear && other_clear);
+
+    // Open the buffer's pointer gate for any cycle that may drain, which needs the command alone
+    assign drain_request = (flush || nop) && !buffer_empty;
 
     // Compare the counts for every late drain and store count; the count takes the E3 stores on an advance
     always_comb begin

@@ -51,7 +51,8 @@ module lsu_bank_lookup (
     logic [15:0]  early_select;
     logic [127:0] early_data;
     logic [15:0]  take_way;
-    logic [127:0] kept_data;
+    logic [127:0] side_rest;
+    logic [127:0] side_way [4];
 
     logic [127:0] result_data;
     logic [3:0]   result_slots;
@@ -140,13 +141,22 @@ module lsu_bank_lookup (
         result_data <= merged_data;
     end
 
-    // Show the side result or the E5 result register; the choice is registered, and only the hit way's
-    // bytes pass the last select
+    // Show the side result or the E5 result register. The choice is registered, so each way's bytes are
+    // gated while the tags are compared and the tag match is the last select before the pin.
     always_comb begin
         for (int j = 0; j < 16; j++) begin
             take_way[j]         = side && !early_select[j];
-            kept_data[8*j +: 8] = side ? early_data[8*j +: 8] : result_data[8*j +: 8];
-            res_data[8*j +: 8]  = take_way[j] ? way_data[8*j +: 8] : kept_data[8*j +: 8];
+            side_rest[8*j +: 8] = side ? (early_select[j] ? early_data[8*j +: 8] : 8'h0) : result_data[8*j +: 8];
+        end
+    end
+
+    always_comb begin
+        res_data = side_rest;
+        for (int w = 0; w < 4; w++) begin
+            for (int j = 0; j < 16; j++) begin
+                side_way[w][8*j +: 8] = take_way[j] ? data_read[128*w + 8*j +: 8] : 8'h0;
+            end
+            res_data = res_data | ({128{tag_match[w]}} & side_way[w]);
         end
     end
 

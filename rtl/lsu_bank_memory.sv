@@ -12,7 +12,7 @@ module lsu_bank_memory (
     input  logic         preread,
     input  logic         tagwrite,
     input  logic         sweep,
-    input  logic         fill,
+    input  logic         fill_valid,
     input  logic         drain,
     input  logic [7:0]   cmd_set,
     input  logic [1:0]   cmd_way,
@@ -24,6 +24,7 @@ module lsu_bank_memory (
     input  logic [1:0]   head_way,
     input  logic [127:0] head_data,
     input  logic [15:0]  head_mask,
+    input  logic         buffer_empty,
     output logic [63:0]  tag_read0,
     output logic [63:0]  tag_read1,
     output logic [511:0] data_read,
@@ -61,6 +62,7 @@ module lsu_bank_memory (
     logic [3:0]   data_we;
     logic [3:0]   fill_hit;
     logic [3:0]   command_hit;
+    logic [7:0]   other_set;
     logic [7:0]   pass_set;
     logic [7:0]   data_addr [4];
     logic [127:0] data_wdata;
@@ -145,8 +147,9 @@ module lsu_bank_memory (
         .idle       (queue_empty)
     );
 
+    // The queue is empty during a sweep, so its row gives the sweep's zero without the late command
     assign tag_idle  = queue_empty;
-    assign tag_wdata = sweep ? 64'h0 : queue_row;
+    assign tag_wdata = queue_empty ? 64'h0 : queue_row;
 
     // Take the command set for a command on the macro, else the queue head's set or the pass set
     always_comb begin
@@ -192,21 +195,28 @@ module lsu_bank_memory (
     // Data macros, each with its own address since a fill and a PREREAD can meet in one cycle; a new
     // line needs no old data, so its PREREAD reads nothing
     assign command_read = victim || (preread && !cmd_newline);
-    assign data_wdata   = fill ? fill_merged : head_data;
-    assign pass_set     = pass_address ? read_set : head_set;
 
-    // Select each address one-hot; a drain and a pass read never meet, so pass_set serves both
+    // Select each address; fills come only after FLUSH, so an empty buffer picks the fill set and
+    // the fill data, and a drain finds the buffer not empty
+    assign data_wdata = buffer_empty ? fill_merged : head_data;
+    assign other_set  = buffer_empty ? fill_set : head_set;
+    assign pass_set   = pass_address ? read_set : other_set;
+
     always_comb begin
         for (int w = 0; w < 4; w++) begin
-            fill_hit[w]    = fill && fill_way == 2'(w);
+            fill_hit[w]    = fill_valid && fill_way == 2'(w);
             command_hit[w] = command_read && cmd_way == 2'(w) && !fill_hit[w];
             data_we[w]     = fill_hit[w] || (drain && head_way == 2'(w));
             data_ce[w]     = data_we[w] || data_pass || command_hit[w];
-            data_addr[w]   = ({8{fill_hit[w]}} & fill_set)
-                           | ({8{command_hit[w]}} & cmd_set)
-                           | ({8{!fill_hit[w] && !command_hit[w]}} & pass_set);
+            data_addr[w]   = command_hit[w] ? cmd_set : pass_set;
         end
     end
+
+    // Check the exclusions that the selects rely on
+    assert property (@(posedge clk) disable iff (!rst_n) data_pass |-> !fill_valid && !command_read && !drain);
+    assert property (@(posedge clk) disable iff (!rst_n) pass_address |-> !fill_valid && !command_read && !drain);
+    assert property (@(posedge clk) disable iff (!rst_n) (dirty_clear || fill_valid) |-> buffer_empty);
+    assert property (@(posedge clk) disable iff (!rst_n) sweep |-> queue_empty);
 
     for (genvar w = 0; w < 4; w++) begin : g_data
         lsu_data_ram u_data (
@@ -223,7 +233,13 @@ module lsu_bank_memory (
     assign dirty_clear = sweep || ((tagwrite || preread) && cmd_newline);
     assign dirty_raddr = command_read ? cmd_set[6:0] : read_set[6:0];
     assign dirty_waddr = dirty_clear ? cmd_set[6:0] : head_set[6:0];
-    assign dirty_wdata = {64{!dirty_clear}};
+    // Write ones in the head entry's way only; every clear comes after FLUSH or in the sweep, when the
+    // buffer is empty, so the write data needs no late command
+    always_comb begin
+        for (int w = 0; w < 4; w++) begin
+            dirty_wdata[16*w +: 16] = {16{!buffer_empty && head_way == 2'(w)}};
+        end
+    end
 
     // Select the write mask; clears come only from commands, so a drain never meets one
     always_comb begin

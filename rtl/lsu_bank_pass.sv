@@ -30,7 +30,7 @@ module lsu_bank_pass #(
     output logic             read_data_needed,
     input  logic [DEPTH-1:0] youngest,
     input  logic [DEPTH-1:0] tail,
-    input  logic             store_finish,
+    input  logic             store_entering,
     output logic             current_valid,
     output logic [25:0]      current_line,
     output logic [15:0]      current_lanes,
@@ -120,7 +120,7 @@ module lsu_bank_pass #(
             current_forward <= '0;
         end else begin
             current_valid   <= read_valid;
-            current_forward <= (written_match && store_finish) ? tail : youngest;
+            current_forward <= (written_match && store_entering) ? tail : youngest;
         end
     end
 

@@ -13,6 +13,7 @@ module lsu_store_buffer #(
     input  logic [127:0]     write_data,
     input  logic [15:0]      write_mask,
     input  logic             drain,
+    input  logic             drain_request,
     input  logic [25:0]      compare_line,
     output logic [DEPTH-1:0] youngest,
     output logic [DEPTH-1:0] tail,
@@ -30,6 +31,7 @@ module lsu_store_buffer #(
     logic [DEPTH-1:0] entry_clock;
 
     logic [DEPTH-1:0] live;
+    logic [DEPTH-1:0] live_next;
     logic [DEPTH-1:0] head;
 
     logic [25:0]      entry_line [DEPTH];
@@ -47,26 +49,29 @@ module lsu_store_buffer #(
     // Live bits and one-hot ring pointers
     lsu_clock_gate u_pointer_gate (
         .clk      (clk),
-        .enable   (write_request | drain | !rst_n),
+        .enable   (write_request | drain_request | !rst_n),
         .test_mode(test_mode),
         .gclk     (pointer_clock)
     );
 
+    assign live_next = (live | (write ? tail : '0)) & ~(drain ? head : '0);
+
+    // Register the empty flag as well, since the late selects of the bank and the miss unit read it
     always_ff @(posedge pointer_clock) begin
         if (!rst_n) begin
-            live <= '0;
-            head <= DEPTH'(1);
-            tail <= DEPTH'(1);
+            live  <= '0;
+            empty <= 1'b1;
+            head  <= DEPTH'(1);
+            tail  <= DEPTH'(1);
         end else begin
-            live <= (live | (write ? tail : '0)) & ~(drain ? head : '0);
+            live  <= live_next;
+            empty <= ~|live_next;
             if (drain)
                 head <= {head[DEPTH-2:0], head[DEPTH-1]};
             if (write)
                 tail <= {tail[DEPTH-2:0], tail[DEPTH-1]};
         end
     end
-
-    assign empty = ~|live;
 
     // Entry storage, one clock gate an entry; the tail entry is loaded for every finished store
     // without waiting for its hit, since a store that misses leaves the tail where it was

@@ -1252,6 +1252,65 @@ module kowhai_lsu_tb;
     end
   endtask
 
+  // Walk the pseudo-LRU state of every set through each touch order from every bank and
+  // slot, then through installs alone. Each round ends with a miss in all four sets of a
+  // group, so a wrong victim shows as a line read that the tag model does not expect.
+  task automatic case_lru_every_set();
+    int order [4][4];
+    int set;
+    int bank;
+    int tag;
+    order[0] = '{0, 1, 2, 3};
+    order[1] = '{2, 3, 0, 1};
+    order[2] = '{3, 2, 1, 0};
+    order[3] = '{1, 0, 3, 2};
+    $display("miss: lru_every_set, four touch orders from each bank and slot, then six installs alone, in all 256 sets");
+    fresh_cache();
+    l2_steady(8);
+    traffic_mark();
+    for (int group = 0; group < 64; group++) begin
+
+      // Fill the four sets of the group
+      for (int t = 0; t < 4; t++) begin
+        bundle_new();
+        for (int s = 0; s < 4; s++)
+          bundle_load(s, line_address(32'h200 + t, 4 * group + s) + 32'(16 * s), 16'hFFFF);
+        bundle_push();
+      end
+      wait_queue();
+      @(posedge clk);
+
+      // Touch the ways in one order, or none, then miss a new line in each set
+      tag = 32'h204;
+      for (int round = 0; round < 23; round++) begin
+        for (int k = 0; k < 4 && (round < 16 || round == 22); k++) begin
+          bundle_new();
+          for (int s = 0; s < 4; s++) begin
+            set = 4 * group + (s + round / 4) % 4;
+            bank = (s + 2 * (round / 4)) % 4;
+            bundle_load(s, line_address(int'(u_ref.tag_of[set][order[round % 4][k]]), set) + 32'(16 * bank), 16'hFFFF);
+          end
+          bundle_push();
+        end
+        if (round < 22) begin
+          bundle_new();
+          for (int s = 0; s < 4; s++)
+            bundle_load(s, line_address(tag, 4 * group + s) + 32'(16 * ((s + round) % 4)), 16'hFFFF);
+          bundle_push();
+          tag++;
+        end
+
+        // Let the reference take the last bundle before its tags are read
+        wait_queue();
+        @(posedge clk);
+      end
+      if (group % 16 == 15)
+        $display("miss: lru_every_set, sets 0 to %0d done at cycle %0d", 4 * group + 3, cycle);
+    end
+    quiesce();
+    traffic_expect("lru_every_set, every victim as the tag model chose it", 64 * 104, 0);
+  endtask
+
   task automatic test_miss();
     logic [31:0] line;
     int victim;
@@ -1424,6 +1483,7 @@ module kowhai_lsu_tb;
     case_miss_then_younger_store();
     case_store_after_eviction();
     case_occupancy_after_service();
+    case_lru_every_set();
   endtask
 
   // Forced drains
@@ -1544,6 +1604,30 @@ module kowhai_lsu_tb;
              u_ref.sweep_length);
   endtask
 
+  // Reset at each cycle of a miss service that copies back a dirty victim and refills its way
+  task automatic reset_in_each_service_cycle();
+    int set;
+    $display("reset_core: rst_n asserted at each of 40 cycles after a bundle that misses, evicts a dirty line and refills");
+    l2_steady(8);
+    for (int offset = 0; offset < 40; offset++) begin
+      set = 140 + offset % 8;
+      for (int t = 0; t < 4; t++)
+        push_store(t, line_address(40 + t, set) + 32'(16 * t), 16'h0FF0, random_data());
+      settle(4);
+      push_load(2, line_address(44, set) + 32'h20);
+      wait_queue();
+      wait_cycles(offset);
+      core_reset_assert();
+      wait_cycles(4);
+      core_reset_release();
+      wait_sweep();
+      read_back(40, 5, set, 1);
+      if (offset % 10 == 9)
+        $display("reset_core: resets up to cycle %0d of the service checked, %0d copybacks so far", offset, u_ref.line_writes);
+    end
+    l2_steady(L2_LATENCY);
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] value;
     longint reads_before;
@@ -1644,6 +1728,7 @@ module kowhai_lsu_tb;
     reg_expect(8'h00, 32'h4B4C_0001, 32'hFFFF_FFFF);
     $display("reset_core: the ring reaches the registers after the reset");
     read_back(0, 2, 0, 8);
+    reset_in_each_service_cycle();
   endtask
 
   // Ring reset
@@ -1664,6 +1749,7 @@ module kowhai_lsu_tb;
     logic error;
     logic answered;
     logic [31:0] value;
+    string outcome;
     fork
       u_ring.access(1'b1, 8'h01, new_value, result, error, answered);
       begin
@@ -1680,9 +1766,67 @@ module kowhai_lsu_tb;
     reg_read(8'h01, value, 1'b0);
     if (value != old_value && value != new_value)
       fail($sformatf("SCRATCH reads %h after a ring reset, expected %h or %h", value, old_value, new_value));
-    $display("reset_ring: ring reset %s, write %s, SCRATCH then read %h", what, answered ? "answered" : "abandoned", value);
+    outcome = answered ? "answered" : "abandoned";
+    $display("reset_ring: ring reset %s, write %s, SCRATCH then read %h", what, outcome, value);
     reg_write(8'h01, new_value ^ 32'hFFFF_0000, 1'b0);
     reg_expect(8'h01, new_value ^ 32'hFFFF_0000, 32'hFFFF_FFFF);
+  endtask
+
+  // Check that the node drops frames cut by a ring reset or started before it takes input.
+  // Each dropped frame carries a write header to SCRATCH where a node that lost its frame
+  // alignment would look for one.
+  task automatic ring_reset_dropped_frames();
+    logic [31:0] scratch;
+    int passed_before;
+    int dropped_before;
+    int cut_before;
+    reg_read(8'h01, scratch, 1'b0);
+    u_ring.wait_passed();
+    passed_before = u_ring.frames_passed;
+    dropped_before = u_ring.frames_dropped;
+    cut_before = u_ring.frames_cut;
+
+    // Cut a frame with a reset pulse between two edges, so that its last flit meets the third edge
+    @(posedge ring_clk);
+    #2.5;
+    u_ring.send_foreign(48'h0312_9ABC_2101);
+    u_ring.early_frames = 1;
+    u_ring.send_foreign(48'h8F3C_5A5A_C3C3);
+    u_ring.send_foreign(48'h0255_1357_2468);
+    do begin
+      @(posedge ring_clk);
+      #2.5;
+    end while (u_ring.send_index != 1 || u_ring.send_frame[0] != 48'h0312_9ABC_2101);
+    ring_rst_n = 1'b0;
+    #5.0;
+    ring_rst_n = 1'b1;
+    u_ring.wait_passed();
+    $display("reset_ring: frame cut by a reset pulse between two edges, the frame sent behind it without a gap, then one after an idle cycle");
+
+    // Start two frames back to back at the first edge after a reset
+    @(posedge ring_clk);
+    #2.5;
+    ring_rst_n = 1'b0;
+    repeat (2)
+      @(posedge ring_clk);
+    #2.5;
+    ring_rst_n = 1'b1;
+    u_ring.early_frames = 2;
+    u_ring.send_foreign(48'h0412_2101_FACE);
+    u_ring.send_foreign(48'h9E01_0BAD_BEEF);
+    u_ring.send_foreign(48'h0566_7788_99AA);
+    u_ring.wait_passed();
+    u_ring.early_frames = 0;
+    $display("reset_ring: two frames started at the first edge after a reset, then one after an idle cycle");
+
+    // Check that only the frames after an idle cycle came back and that SCRATCH kept its value
+    if (u_ring.frames_cut - cut_before != 1 || u_ring.frames_dropped - dropped_before != 3)
+      fail($sformatf("%0d frames cut and %0d started early, expected 1 and 3", u_ring.frames_cut - cut_before,
+                     u_ring.frames_dropped - dropped_before));
+    if (u_ring.frames_passed - passed_before != 2)
+      fail($sformatf("%0d frames passed on after the ring resets, expected 2", u_ring.frames_passed - passed_before));
+    reg_expect(8'h01, scratch, 32'hFFFF_FFFF);
+    $display("reset_ring: 4 frames dropped whole, 2 passed on, SCRATCH still %h", scratch);
   endtask
 
   task automatic test_reset_ring();
@@ -1707,12 +1851,15 @@ module kowhai_lsu_tb;
     ring_reset_case("during the response frame", -1, 32'h4444_4444 ^ 32'hFFFF_0000, 32'h5555_5555);
     ring_reset_pulse(5);
     reg_expect(8'h00, 32'h4B4C_0001, 32'hFFFF_FFFF);
-    $display("reset_ring: idle ring reset, then a read in the first cycle after it ends");
+    if (u_ring.first_frame_edge != 3)
+      fail($sformatf("first frame after the ring reset sent at edge %0d after the release, expected 3", u_ring.first_frame_edge));
+    $display("reset_ring: idle ring reset, then a read sent at the third edge after the release and taken at the fourth");
     u_ring.foreign_pct = 30;
     ring_reset_pulse(2);
     reg_expect(8'h00, 32'h4B4C_0001, 32'hFFFF_FFFF);
     u_ring.foreign_pct = 0;
     u_ring.wait_passed();
+    ring_reset_dropped_frames();
     if (queue.size() == 0)
       fail("core traffic ended before the ring resets, run more bundles");
     $display("reset_ring: %0d bundles still queued, the cache kept running through the ring resets", queue.size());
@@ -1875,7 +2022,7 @@ module kowhai_lsu_tb;
     u_l2.seed = random_state ^ 32'h5A5A_A5A5;
     u_ring.seed = random_state ^ 32'h3C3C_C3C3;
     $display("bench: test %s, seed %0d, clk period %0.4f ns, ring_clk period 10 ns", test_name, seed, period_ns);
-    if (test_name == "random")
+    if (test_name == "random" || test_name == "miss")
       cycle_limit = 120000;
 
     // Reset both domains

@@ -10,6 +10,7 @@ module lsu_tb_ring (
 
   // Settings written by the testbench
   int          foreign_pct = 0;
+  int          early_frames = 0;
   int          response_timeout = 400;
   int unsigned seed = 32'h0bad_cafe;
 
@@ -22,6 +23,9 @@ module lsu_tb_ring (
   longint      last_pass_end = 0;
   int          responses = 0;
   int          response_started = 0;
+  int          frames_dropped = 0;
+  int          frames_cut = 0;
+  int          first_frame_edge = 0;
   longint      cycle = 0;
 
   // Frames waiting to be sent
@@ -48,7 +52,13 @@ module lsu_tb_ring (
   int          receive_count = 0;
   logic [47:0] receive_frame = '0;
   longint      receive_start = 0;
-  int          reset_edges = 0;
+
+  // Input state of the node, followed from what the master drives
+  int          assert_edges = 0;
+  int          release_edges = 0;
+  logic        node_taking = 0;
+  logic        sending_dropped = 0;
+  logic [15:0] dropped_flits [$];
 
   function automatic int unsigned next_random();
     seed = seed ^ (seed << 13);
@@ -81,6 +91,12 @@ module lsu_tb_ring (
     return {header, 32'(next_random())};
   endfunction
 
+  // Queue a frame for another node
+  function automatic void send_foreign(input logic [47:0] frame);
+    send_frame.push_back(frame);
+    send_own.push_back(1'b0);
+  endfunction
+
   function automatic void classify();
     longint expected;
     if (own_outstanding && {receive_frame[47], receive_frame[45:32]} == {1'b1, own_header[13:0]}) begin
@@ -110,29 +126,66 @@ module lsu_tb_ring (
     end
   endfunction
 
+  // Lose the frames in the node and the access in flight at a ring reset. A frame that the
+  // master is sending goes on when no edge sees the reset, as from a node outside the reset.
+  always @(negedge ring_rst_n) begin
+    assert_edges = 0;
+    node_taking = 0;
+    pass_frame.delete();
+    pass_due.delete();
+    pass_strict.delete();
+    receive_count = 0;
+    dropped_flits.delete();
+    if (own_outstanding)
+      own_abandoned = 1;
+    own_outstanding = 0;
+    for (int i = send_frame.size() - 1; i >= 0; i--)
+      if (send_own[i] && !(i == 0 && send_index != 0)) begin
+        send_frame.delete(i);
+        send_own.delete(i);
+      end
+    if (send_index != 0) begin
+      sending_dropped = 1;
+      frames_cut++;
+    end
+  end
+
+  always @(posedge ring_rst_n) begin
+    release_edges = 0;
+    node_taking = 0;
+    first_frame_edge = 0;
+  end
+
   always @(posedge ring_clk) begin
     cycle++;
+    assert_edges++;
     if (!ring_rst_n) begin
-      if (reset_edges > 1 && ring_out_valid)
+      if (assert_edges > 1 && ring_out_valid)
         fail("ring output valid while ring_rst_n is asserted");
-      reset_edges++;
       send_frame.delete();
       send_own.delete();
       send_index = 0;
-      pass_frame.delete();
-      pass_due.delete();
-      pass_strict.delete();
-      receive_count = 0;
-      if (own_outstanding)
-        own_abandoned = 1;
-      own_outstanding = 0;
+      sending_dropped = 0;
       ring_in_valid <= 1'b0;
       ring_in_data <= '0;
     end else begin
-      reset_edges = 0;
+      release_edges++;
 
-      // Collect output flits into frames
-      if (ring_out_valid) begin
+      // Follow the node's input, sampled from the third edge after the release and taken
+      // from the first idle cycle on
+      if (!node_taking && release_edges >= 3 && !ring_in_valid)
+        node_taking = 1;
+
+      // Collect output flits into frames, skipping the flit shown as a reset began
+      if (assert_edges == 1) begin
+        receive_count = 0;
+      end else if (release_edges <= 3) begin
+        if (ring_out_valid)
+          fail("ring output valid while the node is still in reset");
+      end else if (ring_out_valid) begin
+        foreach (dropped_flits[i])
+          if (dropped_flits[i] == ring_out_data)
+            fail($sformatf("flit %h of a frame that the node had to drop after a ring reset is on the output", ring_out_data));
         if (receive_count == 0) begin
           receive_start = cycle;
           if (own_outstanding && pass_frame.size() == 0)
@@ -148,6 +201,8 @@ module lsu_tb_ring (
         fail($sformatf("frame of %0d flits on the ring output", receive_count));
         receive_count = 0;
       end
+      if (release_edges > 24 && !sending_dropped)
+        dropped_flits.delete();
 
       // Report frames that never came back
       if (pass_due.size() > 0 && cycle > pass_due[0] + 24) begin
@@ -162,8 +217,7 @@ module lsu_tb_ring (
       if (gap_left > 0) begin
         gap_left--;
       end else if (foreign_pct > 0 && send_frame.size() == 0 && (next_random() % 100) < foreign_pct) begin
-        send_frame.push_back(foreign_frame());
-        send_own.push_back(1'b0);
+        send_foreign(foreign_frame());
         frames_since_gap++;
         if (own_outstanding && frames_since_gap >= 3) begin
           frames_since_gap = 0;
@@ -171,18 +225,28 @@ module lsu_tb_ring (
         end
       end
 
-      // Send the next flit
-      if (send_frame.size() > 0) begin
+      // Send the next flit. A frame starts only once the node takes input, apart from the
+      // early frames that a test asks for, which the node must drop.
+      if (send_frame.size() > 0 && (send_index != 0 || node_taking || (early_frames > 0 && !send_own[0]))) begin
         ring_in_valid <= 1'b1;
         ring_in_data <= send_frame[0][47 - 16 * send_index -: 16];
-        if (send_index == 0 && !send_own[0]) begin
+        if (first_frame_edge == 0)
+          first_frame_edge = release_edges;
+        if (send_index == 0 && !node_taking) begin
+          early_frames--;
+          frames_dropped++;
+          sending_dropped = 1;
+        end else if (send_index == 0 && !send_own[0]) begin
           pass_frame.push_back(send_frame[0]);
           pass_due.push_back(cycle + 3);
           pass_strict.push_back(!own_outstanding);
         end
+        if (sending_dropped)
+          dropped_flits.push_back(send_frame[0][47 - 16 * send_index -: 16]);
         send_index++;
         if (send_index == 3) begin
           send_index = 0;
+          sending_dropped = 0;
           void'(send_frame.pop_front());
           void'(send_own.pop_front());
         end
@@ -197,6 +261,7 @@ module lsu_tb_ring (
   task automatic access(input logic write, input logic [7:0] address, input logic [31:0] data,
                         output logic [31:0] result, output logic error, output logic answered);
     int waited;
+    string kind;
     while (own_outstanding)
       @(posedge ring_clk);
     own_header = {1'b0, 1'b0, write, 5'd1, address};
@@ -217,7 +282,8 @@ module lsu_tb_ring (
     error = own_error;
     result = own_result;
     if (!own_done && !own_abandoned) begin
-      fail($sformatf("no response to the %s of register %h", write ? "write" : "read", address));
+      kind = write ? "write" : "read";
+      fail($sformatf("no response to the %s of register %h", kind, address));
       own_outstanding = 0;
     end
   endtask

@@ -8,7 +8,8 @@ read_db $build/2_1_scan.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set site [[lindex [$db getLibs] 1] findSite $::env(PLACE_SITE)]
+
+# Find the row site
 foreach lib [$db getLibs] {
     if {[$lib findSite $::env(PLACE_SITE)] ne "NULL"} {
         set site [$lib findSite $::env(PLACE_SITE)]
@@ -45,6 +46,7 @@ set core_width [expr {ceil($core_area / $core_height / $width_step) * $width_ste
 puts [format "Cell area %.0f um2, macro area %.0f um2, projected %.0f um2" $cell_area $macro_area $projected]
 puts [format "Core %.3f x %.3f um at %.0f%% projected utilization" $core_width $core_height [expr {100.0 * $utilization}]]
 
+# Set the outline, rows and tracks
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan \
@@ -68,7 +70,7 @@ dict for {master insts} $macros {
 # Share the free width among the pin channels
 # Each channel is wide enough for tapped rows beside its macros, and gets a
 # share of the rest in proportion to the signal pins that open into it,
-# since the way select and the macro input buffers sit there.
+# since those pins' escapes and their hold buffers need room there.
 set macro_row_width 0.0
 set channel_pins {}
 foreach pair $macro_pairs {

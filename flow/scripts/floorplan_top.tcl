@@ -8,6 +8,8 @@ read_db $build/2_1_scan.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Find the row site
 foreach lib [$db getLibs] {
     if {[$lib findSite $::env(PLACE_SITE)] ne "NULL"} {
         set site [$lib findSite $::env(PLACE_SITE)]
@@ -38,13 +40,46 @@ set bank_master [[lindex $banks 0] getMaster]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 
-# Size the spine from its tallest macro
+# Count the bank nets that cross the middle of the spine
+# A net to banks of both halves crosses it, and about half of the nets to
+# one half's banks do, on their way to the top's logic. The west banks are
+# the first and third by name.
+set west [list [[lindex $banks 0] getName] [[lindex $banks 2] getName]]
+set crossing 0.0
+foreach net [$block getNets] {
+    set halves {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[lsearch -exact $banks $inst] >= 0} {
+            dict set halves [expr {[$inst getName] in $west ? "west" : "east"}] 1
+        }
+    }
+    switch [dict size $halves] {
+        2 {set crossing [expr {$crossing + 1.0}]}
+        1 {set crossing [expr {$crossing + 0.5}]}
+    }
+}
+
+# Size the spine for its macros and for the crossing nets
+# The crossing nets may take a share of the horizontal tracks that the
+# global router leaves after its adjustment. The rest serves the spine's
+# own logic.
+set tracks_per_um 0.0
+foreach layer_name $spine_bus_layers {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set tracks_per_um [expr {$tracks_per_um + $dbu / double([$layer getPitch])}]
+}
+set bus_tracks_per_um [expr {$tracks_per_um * (1.0 - $routing_adjustment) * $spine_track_share}]
 set spine_macro_height 0.0
 dict for {master insts} $spine_macros {
     set height [expr {[[$db findMaster $master] getHeight] / double($dbu)}]
     set spine_macro_height [expr {max($spine_macro_height, $height)}]
 }
-set spine_height [expr {ceil(($spine_macro_height + 2 * $macro_halo) / $row_height) * $row_height}]
+set spine_for_macros [expr {$spine_macro_height + 2 * $macro_halo}]
+set spine_for_buses [expr {$crossing / $bus_tracks_per_um}]
+set spine_height [expr {ceil(max($spine_for_macros, $spine_for_buses) / $row_height) * $row_height}]
+puts [format "Spine needs %.1f um for its macros and %.1f um for %.0f crossing nets" \
+    $spine_for_macros $spine_for_buses $crossing]
 
 # Set the outline from two rows of banks and the spine
 set core_width [expr {2 * $bank_width + $bank_gap}]

@@ -41,9 +41,11 @@ set density [expr {100.0 * $cell_area / $row_area}]
 
 # Estimate routing with the global router
 # Congestion is allowed here so that the overflow can be reported rather
-# than stopping the run.
+# than stopping the run, and the rip-up rounds are capped, since a
+# congested top otherwise spends hours on an estimate.
 utl::teeStringBegin
-global_route -allow_congestion -verbose -congestion_report_file $reports/3_place_congestion.rpt
+global_route -allow_congestion -verbose -congestion_iterations $route_estimate_rounds \
+    -congestion_report_file $reports/3_place_congestion.rpt
 set route_log [utl::teeStringEnd]
 set channel [open $reports/3_place_global_route.rpt w]
 puts $channel $route_log

@@ -9,6 +9,12 @@ set bank_gap 4.32
 set macro_halo 2.0
 set spine_channel 18.0
 
+# Spine height
+# The bank buses run east to west on M4 and M6 and may take this share of
+# the tracks at the spine's middle.
+set spine_bus_layers {M4 M6}
+set spine_track_share 0.65
+
 # Spine macros
 # The copyback buffer stands at the west end with its mask files across a
 # shared pin channel, and the refill buffer at the east end.
@@ -32,6 +38,7 @@ set pin_sides {
 set signal_layers M2-M7
 set clock_layers M4-M7
 set routing_adjustment 0.25
+set route_estimate_rounds 10
 
 # Power grid
 set rail_layers {M1 M2}

@@ -38,6 +38,7 @@ set clock_pin clk
 set signal_layers M2-M6
 set clock_layers M4-M6
 set routing_adjustment 0.25
+set route_estimate_rounds 10
 
 # Power grid
 set rail_layers {M1 M2}

@@ -1,0 +1,139 @@
+Runs
+====
+
+Every run is at the slow corner (SS, 0.63 V, 100 C) with placement
+parasitics and ideal clocks, against the functional SDC. Hold is the
+ideal-clock hold slack, and area is the placed standard-cell area with
+the utilization of cells, taps and macros over the core. No run reached
+routing, so there is no DRC count yet. Top figures rest on the bank's
+placed abstract and placement timing model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - ``bank_port_buffering``, gain-based trees
+     - lsu_bank
+     - placement
+     - -645.5
+     - -612,286
+     - not reported
+     - 0
+     - not run
+     - 3,487
+   * - ``bank_port_buffering``, ports only
+     - lsu_bank
+     - placement
+     - -534.4
+     - -512,889
+     - not reported
+     - 0
+     - not run
+     - 3,453 (46.4%)
+   * - ``bank_placement_density``, 0.32
+     - lsu_bank
+     - placement
+     - -674.0
+     - -661,509
+     - not reported
+     - 0
+     - not run
+     - 3,542 (46.7%)
+   * - ``bank_placement_density``, 0.42
+     - lsu_bank
+     - placement
+     - -753.2
+     - -685,281
+     - not reported
+     - 0
+     - not run
+     - 3,496 (46.6%)
+   * - ``bank_macro_order``, data pairs in the middle
+     - lsu_bank
+     - placement
+     - -516.7
+     - -509,659
+     - 13.8
+     - 57
+     - not run
+     - 3,504 (46.5%)
+   * - ``bank_macro_order``, data pairs at the ends
+     - lsu_bank
+     - placement
+     - -477.1
+     - -412,424
+     - 13.8
+     - 0
+     - not run
+     - 3,446 (46.3%)
+   * - ``bank_placement``
+     - lsu_bank
+     - placement
+     - -430.9
+     - -261,611
+     - 13.8
+     - 0
+     - not run
+     - 3,459 (46.3%)
+   * - ``top_first_placement``, scan swap
+     - kowhai_lsu
+     - scan swap (stopped)
+     -
+     -
+     -
+     -
+     - not run
+     -
+   * - ``top_first_placement``, constraints
+     - kowhai_lsu
+     - global placement (stopped)
+     -
+     -
+     -
+     -
+     - not run
+     -
+   * - ``top_first_placement``, legalization
+     - kowhai_lsu
+     - detailed placement (failed)
+     -
+     -
+     -
+     -
+     - not run
+     -
+   * - ``top_spine_height``, 51.03 um
+     - kowhai_lsu
+     - placement
+     - -770.4
+     - -472,763
+     - -281.5
+     - 234,871
+     - not run
+     - 6,569 (87.3%)
+   * - ``top_spine_height``, 97.74 um
+     - kowhai_lsu
+     - placement
+     - -610.7
+     - -688,834
+     - -261.0
+     - 150,815
+     - not run
+     - 6,743 (73.9%)
+   * - ``top_spine_height``, 97.74 um, margins and gaps blocked
+     - kowhai_lsu
+     - placement
+     - -617.4
+     - -514,169
+     - -258.2
+     - 194,888
+     - not run
+     - 6,728 (73.9%)
