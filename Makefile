@@ -57,9 +57,9 @@ BANK_EARLY_INPUT ?= build/lsu_bank/synth.v
 # Sources, design and bench of each level
 check: check-bank check-top
 check-bank:
-	$(SIGNOFF) signoff/lsu_bank.toml --only lock,design,bench
+	$(SIGNOFF) signoff/lsu_bank.toml --only lock,design,bench,mutants
 check-top:
-	$(SIGNOFF) signoff/kowhai_lsu.toml --only lock,design,bench
+	$(SIGNOFF) signoff/kowhai_lsu.toml --only lock,design,bench,mutants
 
 # Constraints and taps before routing
 early: early-bank early-top

@@ -1307,8 +1307,14 @@ module kowhai_lsu_tb;
       if (group % 16 == 15)
         $display("miss: lru_every_set, sets 0 to %0d done at cycle %0d", 4 * group + 3, cycle);
     end
+
+    // Read back every line, so that a row of one set written over another's shows
+    for (set = 0; set < 256; set++)
+      for (int way = 0; way < 4; way++)
+        push_line(line_address(int'(u_ref.tag_of[set][way]), set));
     quiesce();
-    traffic_expect("lru_every_set, every victim as the tag model chose it", 64 * 104, 0);
+    $display("miss: lru_every_set, the 1024 lines in the cache read back at cycle %0d", cycle);
+    traffic_expect("lru_every_set, every victim as the tag model chose it", 256 * 26, 0);
   endtask
 
   task automatic test_miss();

@@ -179,7 +179,7 @@ module lsu_tb_l2 (
       fail($sformatf("read burst len %0d size %0d burst %0d, expected 3 4 1", axi_arlen, axi_arsize, axi_arburst));
     if (axi_araddr[5:0] != 6'd0)
       fail($sformatf("read address %h is not line aligned", axi_araddr));
-    if (axi_arid > 4'd7)
+    if (axi_arid > 4'd3)
       fail($sformatf("read id %0d is not a miss tracker entry", axi_arid));
     foreach (read_id[i]) begin
       if (read_id[i] == int'(axi_arid))
@@ -187,8 +187,8 @@ module lsu_tb_l2 (
       if (read_line[i] == line)
         fail($sformatf("line %h read twice while outstanding", axi_araddr));
     end
-    if (read_line.size() >= 8)
-      fail("more than eight reads outstanding");
+    if (read_line.size() >= 4)
+      fail("more than four reads outstanding");
     if (write_pending(line))
       fail($sformatf("line %h read before the write response of its copyback", axi_araddr));
     read_line.push_back(line);

@@ -24,7 +24,7 @@ module lsu_tb_reference (
 );
 
   localparam int STORE_BUFFER_DEPTH = 16;
-  localparam int MISS_OVERHEAD = 8;
+  localparam int MISS_OVERHEAD = 5;
   localparam int SWEEP_CYCLES = 256;
   localparam int HISTORY = 32;
 

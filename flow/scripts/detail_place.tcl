@@ -15,6 +15,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design
 
+# Repair setup on the placed wires
+# Synthesis maps against one delay target with every input arriving at the
+# clock, so it buries the bank's late spine inputs in deep logic; only
+# placement-aware repair sees the port budgets.
+repair_timing -setup -skip_pin_swap
+
 # Legalize and check
 detailed_placement -max_displacement $legalize_reach
 optimize_mirroring
