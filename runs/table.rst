@@ -83,6 +83,15 @@ placed abstract and placement timing model and are estimates.
      - 0
      - not run
      - 3,459 (46.3%)
+   * - ``bank_placement_repair``
+     - lsu_bank
+     - placement
+     - -6.6
+     - -6.7
+     - 13.9
+     - 0
+     - not run
+     - 3,493 (46.1%)
    * - ``top_first_placement``, scan swap
      - kowhai_lsu
      - scan swap (stopped)
@@ -137,3 +146,7 @@ placed abstract and placement timing model and are estimates.
      - 194,888
      - not run
      - 6,728 (73.9%)
+
+The current placements are drawn in ``lsu_bank_place.png`` and
+``kowhai_lsu_place.png`` (macros and blocks grey, cells blue, signal pins
+red).

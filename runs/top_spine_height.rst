@@ -53,15 +53,15 @@ the bank buses may take 65% of the adjusted M4 and M6 tracks::
      - -688,834
 
 The horizontal layers no longer overflow. TNS grew with the taller spine,
-since the bank buses and port nets are longer, while in both runs the
-worst paths are the banks' interface budgets (a flag from the top's miss
-logic into a bank, -611 ps, through the bank's model). The remaining overflow is
+since the bank buses and port nets are longer, while in both runs the worst
+paths are the banks' interface budgets (a flag from the top's miss logic
+into a bank, -611 ps, through the bank's model). The remaining overflow is
 vertical, on M3, M5 and M7 over the banks, where the top has only M7, and
 it sits on the port nets (``slot_wdata``, ``load_data``, ``slot_addr``,
 ``axi_wdata``) that run from the north and south edges to their registers
 in the spine. The router reports those gcells with no vertical capacity,
-although M7 is under 6% used over the whole die, so part of the figure may come
-from the estimate rather than from a real shortage.
+although M7 is under 6% used over the whole die, so part of the figure may
+come from the estimate rather than from a real shortage.
 
 One more run blocked M1 to M6 over the die margins beyond the bank rows and
 over the gaps between banks, so that the router could not run port nets
