@@ -32,12 +32,14 @@ Closed:
 - the RTL of both levels and the self-checking testbench, whose ten runs pass
   at both levels under `signoff run --only lock,design,bench`;
 - constraints by mode for both levels, passing `signoff run --early`;
-- synthesis and placement scripts for both levels, with the floorplan check;
+- synthesis and placement scripts for both levels, with the floorplan check,
+  and the bank placed within 5% of the period;
 - rev B's two changes as patches in `eco/revb/`, with their cell estimate.
 
 Open:
 
-- setup at placement is not yet within 5% of the period at either level;
+- setup at placement is within 5% of the period in the bank (-6.6 ps) but not
+  yet at the top;
 - the top is over its planned size (see below), and its global route still
   overflows on the vertical layers over the banks;
 - the miss tracker has four entries, not the eight of the requirements,
@@ -53,14 +55,14 @@ that made it and the commit that holds that record.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, setup at placement | 1176 ps, WNS no worse than -59 ps | bank BANK_WNS ps, top -610.7 ps | `bank_placement_repair`, BANK_COMMIT; `top_spine_height`, d57da2c |
+| core clock at SS, setup at placement | 1176 ps, WNS no worse than -59 ps | bank -6.6 ps, top -610.7 ps | `bank_placement_repair`, 8bd21a6; `top_spine_height`, d57da2c |
 | load latency | 7 cycles pin to pin | 7, every load checked | bench, all runs, d57da2c |
-| throughput of the sustained workload | at least 100% of the cost model | 100.00% | bench `test=workload`, THIS_COMMIT |
-| bench runs | pass at both levels | 10 of 10 | `signoff --only lock,design,bench`, THIS_COMMIT |
-| mutants | 85% of 30, 70% of 20 in control | bank 30/30 and 17/20, top 30/30 and 19/20 | `signoff --only mutants`, THIS_COMMIT |
+| throughput of the sustained workload | at least 100% of the cost model | 100.00% | bench `test=workload`, 8bd21a6 |
+| bench runs | pass at both levels | 10 of 10 | `signoff --only lock,design,bench`, 8bd21a6 |
+| mutants | 85% of 30, 70% of 20 in control | bank 30/30 and 17/20, top 30/30 and 19/20 | `signoff --only mutants`, 8bd21a6 |
 | cells a bank | about 22,000 (16 entries) | 17,287 synthesized (16 entries), 21,997 with 24 | `revb_estimate` and `make synth-bank`, d57da2c |
-| cells at the top | about 18,000 | 39,964 synthesized | `make synth-top`, THIS_COMMIT |
-| SLVT share | at most 35% a level | bank 11.0%, top 17.0% | `make synth`, THIS_COMMIT |
+| cells at the top | about 18,000 | 39,964 synthesized | `make synth-top`, 8bd21a6 |
+| SLVT share | at most 35% a level | bank 11.0%, top 17.0% | `make synth`, 8bd21a6 |
 | partition utilization | 48% | 46.3% placed | `bank_placement`, d57da2c |
 | channels between partitions | at most 8 um | within 8 um, floorplan check passes | `scripts/check_floorplan.py` on the top, d57da2c |
 | global-route overflow | none | bank 0, top 150,815 | `bank_placement`, `top_spine_height`, d57da2c |
