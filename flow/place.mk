@@ -4,7 +4,7 @@ PD_SCRIPTS := flow/scripts
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
-.PHONY: floorplan place place-bank place-top floorplan-bank floorplan-top abstract-bank \
+.PHONY: floorplan place place-bank place-top classes-bank classes-top floorplan-bank floorplan-top abstract-bank \
 	check-floorplan check-floorplan-top check-floorplan-bad
 
 # Level settings
@@ -51,6 +51,14 @@ build/$(1)/3_place.png: build/$(1)/reports/3_place_summary.txt $(PD_SCRIPTS)/pla
 	@echo "== $(1): placement picture"
 	$(KLAYOUT) -b -r $(PD_SCRIPTS)/place_image.py -rd def_file=build/$(1)/3_place.def \
 		-rd png_file=$$@ -rd width_px=900 -rd lefs="$$(pd_lefs_$(1))"
+
+build/$(1)/reports/3_place_classes.rpt: build/$(1)/3_place.odb $(PD_SCRIPTS)/path_classes.tcl
+	$$(call pd_run,$(1),path_classes,3_5_path_classes)
+	@tail -n 8 build/$(1)/logs/3_5_path_classes.log
+
+# Every stage after the scan swap reads the level's settings
+build/$(1)/2_3_pins.odb build/$(1)/2_floorplan.odb build/$(1)/3_1_global_place.odb \
+build/$(1)/3_place.odb build/$(1)/reports/3_place_summary.txt: $(PD_SCRIPTS)/settings_$(1).tcl
 endef
 
 pd_lefs = $(TECH_LEF) $(SC_LEFS) $(call macro_lefs,$(1))
@@ -71,6 +79,8 @@ abstract-bank: build/lsu_bank/3_place.lef
 place-bank: build/lsu_bank/3_place.png
 place-top: build/kowhai_lsu/3_place.png
 place: place-bank place-top
+classes-bank: build/lsu_bank/reports/3_place_classes.rpt
+classes-top: build/kowhai_lsu/reports/3_place_classes.rpt
 
 # Signoff's early run reads the placed bank
 BANK_EARLY_INPUT := build/lsu_bank/3_place.odb

@@ -7,7 +7,7 @@ address. Lines of 64 bytes interleave over four banks by 16-byte granule, each
 bank a hardened partition (`lsu_bank`, placed four times in `kowhai_lsu`) with
 its own tags, data ways, byte dirty bits and store buffer. A miss freezes the
 whole core, so every load keeps its seven-cycle latency. The top holds the
-slot and return crossbars, the freeze logic, an eight-entry miss tracker with
+slot and return crossbars, the freeze logic, a four-entry miss tracker with
 pseudo-LRU, refill and copyback line buffers, an AXI4 master to the L2 and a
 register ring on its own clock.
 
@@ -22,11 +22,11 @@ The documents are in `doc/`: the plan (`plan.rst`), the interface
 The block is not signed off. Rev A's RTL, testbench, protocol models,
 constraints and flow through placement are in place; routing, clock trees,
 scan stitching, the whole sign-off run and both revisions' ECOs are not done
-yet. Open items stand in `tb/pending` and `signoff/pending`.
+yet. Open items stand in `signoff/pending`.
 
 Closed:
 
-- the specification (`doc/interface.rst`, `doc/plan.rst`) and the review table;
+- the specification (the interface and the design plan) and the review table;
 - the two Murphi models (`make model`) and the Python reference model, whose
   six findings are in the plan and are bench cases;
 - the RTL of both levels and the self-checking testbench, whose ten runs pass
@@ -44,7 +44,9 @@ Open:
   overflows on the vertical layers over the banks;
 - the miss tracker has four entries, not the eight of the requirements,
   because a bank holds one waiting miss, so a service never has more than
-  four lines (`doc/plan.rst`, "Top miss service").
+  four lines (Kowhai-LSU design plan, "Top miss service");
+- the store-buffer depth stays at the planned 16 entries, while the count
+  rule would set 24.
 
 ## Targets and results
 
