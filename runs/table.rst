@@ -146,6 +146,15 @@ placed abstract and placement timing model and are estimates.
      - 194,888
      - not run
      - 6,728 (73.9%)
+   * - ``top_placement_repair``, before repair
+     - kowhai_lsu
+     - detailed placement (repair not finished)
+     - -343.6
+     - -24,435
+     - not reported
+     - not reported
+     - not run
+     - not reported
 
 The current placements are drawn in ``lsu_bank_place.png`` and
 ``kowhai_lsu_place.png`` (macros and blocks grey, cells blue, signal pins
