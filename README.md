@@ -57,7 +57,7 @@ that made it and the commit that holds that record.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, setup at placement | 1176 ps, WNS no worse than -59 ps | bank -6.6 ps; top -343.6 ps before its repair, which did not finish | `bank_placement_repair`, 8bd21a6; `top_placement_repair`, COMMIT |
+| core clock at SS, setup at placement | 1176 ps, WNS no worse than -59 ps | bank -6.6 ps; top -343.6 ps before its repair, which did not finish | `bank_placement_repair`, 8bd21a6; `top_placement_repair`, 9e144a9 |
 | load latency | 7 cycles pin to pin | 7, every load checked | bench, all runs, d57da2c |
 | throughput of the sustained workload | at least 100% of the cost model | 100.00% | bench `test=workload`, 8bd21a6 |
 | bench runs | pass at both levels | 10 of 10 | `signoff --only lock,design,bench`, 8bd21a6 |
