@@ -1,10 +1,9 @@
 # Placement picture
 
-import os
-
 import pya
 
 # Read the placed DEF over the kit's and the level's LEFs
+# def_file, png_file, width_px and lefs come from klayout's -rd options.
 options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.read_lef_with_def = False

@@ -35,6 +35,7 @@ set pin_sides {
 }
 
 # Routing
+# M1 carries only the cells' pins and rails.
 set signal_layers M2-M7
 set clock_layers M4-M7
 set routing_adjustment 0.25

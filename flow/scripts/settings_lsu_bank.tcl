@@ -3,6 +3,7 @@
 # Outline
 # The routed area adds the clock tree, timing repair and the hold buffers on
 # the SRAM inputs to the synthesized cell area, about 15 to 20 percent.
+# Taps and endcaps take about 1% of the core.
 set cell_growth 0.18
 set tap_allowance 0.01
 set logic_strip_height 16.0
@@ -24,6 +25,9 @@ set tap_distance 25
 set row_min_width 14.0
 
 # Pins
+# The pins face the spine on the south edge. Pins on a horizontal edge sit
+# on a vertical layer, so that the top reaches each one straight from the
+# spine.
 set pin_edge bottom
 set pin_layer M5
 set pin_groups {
@@ -35,6 +39,7 @@ set pin_groups {
 set clock_pin clk
 
 # Routing
+# M1 carries only the cells' pins and rails.
 set signal_layers M2-M6
 set clock_layers M4-M6
 set routing_adjustment 0.25
