@@ -28,9 +28,10 @@ proc match_pins {patterns exclude} {
     return $pins
 }
 
-# Split an escaped bus bit name into port and index
+# Split a bus bit name into port and index
+# The database names a bit a[3]; a netlist may escape it as a\[3\].
 proc split_bit {name} {
-    if {[regexp {^(.*)\\\[([0-9]+)\\\]$} $name -> port index]} {
+    if {[regexp {^(.*?)\\?\[([0-9]+)\\?\]$} $name -> port index]} {
         return [list $port $index]
     }
     return [list $name 0]
