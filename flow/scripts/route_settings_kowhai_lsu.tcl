@@ -21,8 +21,8 @@ set clock_wire_layer M5
 # A clock gate with more registers than this gets copies near them, and
 # every gate takes a cell that drives that many registers within 60 ps of
 # slew at the typical corner.
-set clock_gate_fanout 24
-set clock_gate_cell ICGx4_ASAP7_75t_R
+set clock_gate_fanout 16
+set clock_gate_cell ICGx8DC_ASAP7_75t_R
 
 # Macro clocks lead the register nearest the mean by this much (see the bank's settings)
 set macro_clock_early 25
@@ -63,7 +63,9 @@ set fill_cells {
 }
 
 # Detailed route
-# The top's first pass stops after the router's second iteration. Its first
-# took about 45 minutes at eight threads, and the pass must reach GDS and a
-# whole sign-off run within a working session. Its markers stay open.
-set detail_route_iterations 1
+# The first pass stopped after the router's second iteration (0 and 1), 75
+# minutes at eight threads, with 4,975 markers still falling. The router
+# now runs up to its tenth iteration on twelve threads, so that the top
+# reaches GDS and a whole sign-off run within a working session; it stops
+# earlier when no marker is left.
+set detail_route_iterations 9

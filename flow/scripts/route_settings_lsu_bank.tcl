@@ -15,8 +15,8 @@ set scan_port_buffer BUFx4_ASAP7_75t_R
 # A clock gate with more registers than this gets copies near them, and
 # every gate takes a cell that drives that many registers within 60 ps of
 # slew at the typical corner.
-set clock_gate_fanout 24
-set clock_gate_cell ICGx4_ASAP7_75t_R
+set clock_gate_fanout 16
+set clock_gate_cell ICGx8DC_ASAP7_75t_R
 # Stronger buffers than the stock list took 40 ps off the registers' mean
 # clock arrival on the bank at the slow corner.
 set clock_buffers {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
