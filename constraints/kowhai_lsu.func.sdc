@@ -49,10 +49,23 @@ set_output_delay {*}$core_clock -max 590 $axi_outputs
 set_output_delay {*}$core_clock -min 0 $axi_outputs
 
 # Scan ports, timed like the core-facing ports
-set_input_delay {*}$core_clock -max 470 [get_ports {scan_in* scan_en}]
-set_input_delay {*}$core_clock -min 0 [get_ports {scan_in* scan_en}]
-set_output_delay {*}$core_clock -max 530 [get_ports scan_out*]
-set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+# Chains 0 to 19 hold clk flops and chain 20 the ring_clk flops, so scan_in
+# and scan_out bits 0 to 19 are timed against the core clock and bit 20 like
+# the ring's ports.
+set core_scan_in [get_ports scan_en]
+set core_scan_out {}
+for {set chain 0} {$chain < 20} {incr chain} {
+    set core_scan_in [concat $core_scan_in [get_ports "scan_in\[$chain\]"]]
+    set core_scan_out [concat $core_scan_out [get_ports "scan_out\[$chain\]"]]
+}
+set_input_delay {*}$core_clock -max 470 $core_scan_in
+set_input_delay {*}$core_clock -min 0 $core_scan_in
+set_output_delay {*}$core_clock -max 530 $core_scan_out
+set_output_delay {*}$core_clock -min 0 $core_scan_out
+set_input_delay {*}$ring_clock -max 4000 [get_ports {scan_in[20]}]
+set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[20]}]
+set_output_delay {*}$ring_clock -max 4000 [get_ports {scan_out[20]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[20]}]
 
 # Register ring
 set ring_inputs [get_ports {ring_in_valid ring_in_data*}]

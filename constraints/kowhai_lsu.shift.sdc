@@ -31,16 +31,22 @@ set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
 # Core-side ports, 40% of the shift period each way
-set core_inputs [get_ports -filter "direction == input" {slot_* axi_* scan_* test_mode}]
-set core_outputs [get_ports -filter "direction == output" {load_* freeze axi_* scan_out*}]
+# Scan bits 0 to 19 serve the clk chains. Bit 20 serves the ring_clk chain
+# and is timed with the ring's ports.
+set core_inputs [get_ports -filter "direction == input" {slot_* axi_* scan_en test_mode}]
+set core_outputs [get_ports -filter "direction == output" {load_* freeze axi_*}]
+for {set chain 0} {$chain < 20} {incr chain} {
+    set core_inputs [concat $core_inputs [get_ports "scan_in\[$chain\]"]]
+    set core_outputs [concat $core_outputs [get_ports "scan_out\[$chain\]"]]
+}
 set_input_delay {*}$core_clock -max 4000 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max 4000 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 
-# Register ring
-set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
-set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
+# Register ring and its scan chain
+set ring_inputs [get_ports {ring_in_valid ring_in_data* scan_in[20]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data* scan_out[20]}]
 set_input_delay {*}$ring_clock -max 4000 $ring_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set_output_delay {*}$ring_clock -max 4000 $ring_outputs
