@@ -7,7 +7,7 @@ include flow/config.mk
 SIGNOFF := signoff run -j $(NUM_THREADS)
 YOSYS   := yosys -q
 
-.PHONY: all synth synth-bank synth-top check check-bank check-top early early-bank early-top test signoff model clean
+.PHONY: all synth synth-bank synth-top check check-bank check-top early early-bank early-top test signoff signoff-bank model clean
 .SECONDARY:
 
 all: synth
@@ -90,18 +90,24 @@ test:
 
 # Whole sign-off
 # Both levels are built to GDS from a clean checkout, the bank first, since
-# the top reads its abstract and views. Each level's whole run writes
-# build/signoff/NAME, and the own checks read both. A failing run does not
-# stop the next one, and the target fails if any did.
+# the top reads its abstract and views. The bank's whole run goes beside the
+# top's build, and the top's whole run takes the router's threads once the
+# top is routed. Each level's whole run writes build/signoff/NAME, and the
+# own checks read both. A failing run does not stop the next one, and the
+# target fails if any did.
+SIGNOFF_TOP := signoff run -j $(ROUTE_THREADS_kowhai_lsu)
+
 signoff:
 	$(MAKE) synth
 	$(MAKE) route-bank views-bank
-	$(MAKE) route-top
 	status=0; \
-	$(SIGNOFF) signoff/lsu_bank.toml || status=1; \
-	$(SIGNOFF) signoff/kowhai_lsu.toml || status=1; \
+	$(MAKE) -j 2 -k signoff-bank route-top || status=1; \
+	$(SIGNOFF_TOP) signoff/kowhai_lsu.toml || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+signoff-bank:
+	$(SIGNOFF) signoff/lsu_bank.toml
 
 # Protocol models
 model:

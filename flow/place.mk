@@ -7,10 +7,23 @@ KLAYOUT ?= klayout
 .PHONY: floorplan place place-bank place-top classes-bank classes-top floorplan-bank floorplan-top abstract-bank \
 	check-floorplan check-floorplan-top check-floorplan-bad
 
+# Bank views at the top
+# By default the top is built on the routed bank's abstract and slow timing
+# view. BANK_FROM=placed builds it on the placed bank's, for work on the top
+# before the bank is routed.
+BANK_FROM ?= routed
+ifeq ($(BANK_FROM),placed)
+BANK_LEF := build/lsu_bank/3_place.lef
+BANK_LIB_PLACE := build/lsu_bank/3_place_SS.lib
+else
+BANK_LEF := build/lsu_bank/6_final.lef
+BANK_LIB_PLACE := build/lsu_bank/6_final_SS.lib
+endif
+
 # Level settings
 pd_env_lsu_bank = MACROS="$(BANK_MACROS)"
 pd_env_kowhai_lsu = MACROS="$(TOP_MACROS)" \
-	BLOCK_LEFS=build/lsu_bank/3_place.lef BLOCK_LIBS=build/lsu_bank/3_place_SS.lib
+	BLOCK_LEFS=$(BANK_LEF) BLOCK_LIBS=$(BANK_LIB_PLACE)
 
 # Run one stage script on one level
 # Arguments: level, script, log name. The log is shown when the stage fails.
@@ -63,10 +76,10 @@ endef
 
 pd_lefs = $(TECH_LEF) $(SC_LEFS) $(call macro_lefs,$(1))
 pd_lefs_lsu_bank = $(call pd_lefs,$(BANK_MACROS))
-pd_lefs_kowhai_lsu = $(call pd_lefs,$(TOP_MACROS)) $(abspath build/lsu_bank/3_place.lef)
+pd_lefs_kowhai_lsu = $(call pd_lefs,$(TOP_MACROS)) $(abspath $(BANK_LEF))
 
 $(eval $(call pd_level,lsu_bank,bank,))
-$(eval $(call pd_level,kowhai_lsu,top,build/lsu_bank/3_place.lef build/lsu_bank/3_place_SS.lib))
+$(eval $(call pd_level,kowhai_lsu,top,$(BANK_LEF) $(BANK_LIB_PLACE)))
 
 # Bank abstract and timing model from its placement
 build/lsu_bank/3_place.lef build/lsu_bank/3_place_SS.lib &: build/lsu_bank/3_place.odb $(PD_SCRIPTS)/abstract_bank.tcl

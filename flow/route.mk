@@ -6,8 +6,10 @@
 PR_BUILD ?= build
 
 # Threads of the detailed router and the repair after it
-# Every other stage takes NUM_THREADS. Results repeat at a fixed count.
-ROUTE_THREADS := 8
+# Every other stage takes NUM_THREADS. Results repeat at a fixed count. The
+# top's router runs alone on the machine once the bank is signed off.
+ROUTE_THREADS_lsu_bank := 8
+ROUTE_THREADS_kowhai_lsu := 12
 
 # Run one stage script on one level and time it
 # Arguments: level, script, log name, extra environment.
@@ -37,13 +39,13 @@ $(PR_BUILD)/$(1)/5_1_grt.odb: $(PR_BUILD)/$(1)/4_cts.odb $(PD_SCRIPTS)/global_ro
 	$$(call pr_run,$(1),global_route,5_1_global_route)
 
 $(PR_BUILD)/$(1)/5_route.odb: $(PR_BUILD)/$(1)/5_1_grt.odb $(PD_SCRIPTS)/detail_route.tcl
-	$$(call pr_run,$(1),detail_route,5_2_detail_route,NUM_THREADS=$(ROUTE_THREADS))
+	$$(call pr_run,$(1),detail_route,5_2_detail_route,NUM_THREADS=$(ROUTE_THREADS_$(1)))
 
 # Repair on the routed database, outside the chain to GDS
 # It repairs slew, hold and setup on the extracted wires and routes every
 # net again. On the bank it left setup 19 ps worse (bank_route_second).
 $(PR_BUILD)/$(1)/5_3_repair.odb: $(PR_BUILD)/$(1)/5_route.odb $(PD_SCRIPTS)/route_repair.tcl
-	$$(call pr_run,$(1),route_repair,5_3_route_repair,NUM_THREADS=$(ROUTE_THREADS))
+	$$(call pr_run,$(1),route_repair,5_3_route_repair,NUM_THREADS=$(ROUTE_THREADS_$(1)))
 
 $(PR_BUILD)/$(1)/6_final.odb $(PR_BUILD)/$(1)/6_final.def $(PR_BUILD)/$(1)/6_final.v \
 		$(PR_BUILD)/$(1)/6_final.spef &: \
@@ -103,13 +105,17 @@ views-bank: $(PR_BUILD)/lsu_bank/6_final.lef $(foreach corner,SS TT FF,$(PR_BUIL
 	$(BANK_VIEWS).lef $(BANK_VIEWS).gds $(foreach corner,SS TT FF,$(BANK_VIEWS)_$(corner).lib)
 
 # Bank views at the top
-# Until the bank is routed, the top is built on the placed bank's abstract
-# and timing models. Once the routed bank's models exist, name them here or
-# on make's command line (6_final_SS.lib and 6_final_FF.lib). The top's GDS
-# takes the routed bank's GDS. For a GDS of the top alone, empty BANK_GDS
-# and add lsu_bank to GDS_ALLOW_EMPTY.
+# The top is built on the routed bank's abstract and timing views, or with
+# BANK_FROM=placed on the placed bank's abstract and models (see place.mk).
+# The top's GDS takes the routed bank's GDS. For a GDS of the top alone,
+# empty BANK_GDS and add lsu_bank to GDS_ALLOW_EMPTY.
+ifeq ($(BANK_FROM),placed)
 BANK_LIB_SLOW ?= $(PR_BUILD)/lsu_bank/3_place_SS.lib
 BANK_LIB_FAST ?= $(PR_BUILD)/kowhai_lsu/lsu_bank_3_place_FF.lib
+else
+BANK_LIB_SLOW ?= $(PR_BUILD)/lsu_bank/6_final_SS.lib
+BANK_LIB_FAST ?= $(PR_BUILD)/lsu_bank/6_final_FF.lib
+endif
 BANK_GDS ?= $(PR_BUILD)/lsu_bank/6_final.gds
 pr_env_kowhai_lsu = BLOCK_LIBS="$(BANK_LIB_SLOW)" BLOCK_LIBS_SLOW="$(BANK_LIB_SLOW)" \
 	BLOCK_LIBS_FAST="$(BANK_LIB_FAST)"
