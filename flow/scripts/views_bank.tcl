@@ -23,15 +23,20 @@ foreach macro $::env(MACROS) {
     read_liberty $::env(LIB_DIR)/$macro.lib
 }
 
-# Read the constraints without the inputs' driving cell
+# Read the constraints without the inputs' driving cell and case analysis
 # A driving cell on the clock port would be counted into every arc of the
-# model, so the view is written from a copy of the SDC without it.
+# model, so the view is written from a copy of the SDC without it. The
+# functional mode's case analysis on scan_en and test_mode would leave the
+# view with no arc to scan_out, which is gated with scan_en, and none from
+# the two test inputs, so the top could not time its scan ports in either
+# mode. The top's functional mode then times the banks' scan outputs like
+# its other outputs, which is pessimistic.
 set views $build/views
 file mkdir $views
 set source [open $::env(SDC)]
 set copy [open $views/$::env(DESIGN).views.sdc w]
 foreach line [split [read $source] \n] {
-    if {![string match set_driving_cell* $line]} {
+    if {![string match set_driving_cell* $line] && ![string match set_case_analysis* $line]} {
         puts $copy $line
     }
 }
