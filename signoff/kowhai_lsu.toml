@@ -61,6 +61,25 @@ lef = "$bank_view.lef"
 gds = "$bank_view.gds"
 lib = { slow = "${bank_view}_SS.lib", typical = "${bank_view}_TT.lib", fast = "${bank_view}_FF.lib" }
 
+# Fixed AXI fields
+# Every burst is one line of four 16-byte beats (the interface's "AXI
+# behaviour"), so the length, size, burst type and the line offset of the
+# address are constant, as are the ID bits above the tracker and copyback
+# entry numbers.
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_awlen", "axi_awsize", "axi_awburst",
+    "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]",
+    "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]",
+    "axi_arid[2]", "axi_arid[3]", "axi_awid[3]"]
+reason = "line-sized INCR bursts at line-aligned addresses; ARID is the tracker entry (0 to 3) and AWID is 8 plus the copyback entry"
+
+# Unused AXI response fields
+[[allow]]
+what = "unread_input"
+names = ["axi_rresp", "axi_bresp", "axi_rid[2]", "axi_rid[3]", "axi_bid[3]"]
+reason = "RRESP and BRESP are not acted on, and the IDs that the block issues never set the bits above its entry numbers"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
