@@ -62,4 +62,15 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# Give each constant load a tie cell of its own
+# Synthesis leaves one tie cell for each value, and at the top one of them
+# drove the ring reset synchronizer's set pins and about 40 constant outputs'
+# port buffers across the die, with 8.8 ns of slew. The new cells stand at
+# their loads until global placement, so they come after the grid's check.
+read_timing_views
+foreach tie [list $::env(TIEHI_CELL_AND_PORT) $::env(TIELO_CELL_AND_PORT)] {
+    repair_tie_fanout [join $tie /]
+}
+global_connect
+
 write_db $build/2_floorplan.odb

@@ -20,9 +20,11 @@ set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_wire_layer M5
 # A clock gate with more registers than this gets copies near them, and
 # every gate takes a cell that drives that many registers within 60 ps of
-# slew at the typical corner.
-set clock_gate_fanout 16
-set clock_gate_cell ICGx8DC_ASAP7_75t_R
+# slew at the typical corner. The kit's DC gates drive harder but ask about
+# 110 ps of enable setup against 62 ps, and the enables are the bank's
+# closest paths.
+set clock_gate_fanout 10
+set clock_gate_cell ICGx5_ASAP7_75t_R
 
 # Macro clocks lead the register nearest the mean by this much (see the bank's settings)
 set macro_clock_early 25

@@ -14,9 +14,11 @@ set scan_port_buffer BUFx4_ASAP7_75t_R
 # Clock tree
 # A clock gate with more registers than this gets copies near them, and
 # every gate takes a cell that drives that many registers within 60 ps of
-# slew at the typical corner.
-set clock_gate_fanout 16
-set clock_gate_cell ICGx8DC_ASAP7_75t_R
+# slew at the typical corner. The kit's DC gates drive harder but ask about
+# 110 ps of enable setup against 62 ps, and the enables are the bank's
+# closest paths.
+set clock_gate_fanout 10
+set clock_gate_cell ICGx5_ASAP7_75t_R
 # Stronger buffers than the stock list took 40 ps off the registers' mean
 # clock arrival on the bank at the slow corner.
 set clock_buffers {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
