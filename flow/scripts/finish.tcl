@@ -14,9 +14,19 @@ set dbu [$block getDbUnitsPerMicron]
 # Write the netlist ahead of the fill, which adds no logic
 write_verilog $build/6_final.v
 
-# Fill every row and tie the fill to the rails
+# Fill every row
 filler_placement $fill_cells
 check_placement -verbose
+
+# Tie every cell to the supplies
+# global_connect skips cells marked do-not-touch, which the clock cells are
+# from the tree on, so the mark is cleared first. At the top it had left 221
+# of the tree's buffers on no supply net.
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch false
+    }
+}
 global_connect
 
 # Write the database and the DEF
