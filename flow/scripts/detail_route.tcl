@@ -10,9 +10,6 @@ file mkdir $reports
 read_db $build/5_1_grt.odb
 
 # Route within the level's signal layers
-if {[info exists route_clock_layers]} {
-    set clock_layers $route_clock_layers
-}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set route_args [list -output_drc $reports/5_route_drc.rpt -verbose 1]
 if {[info exists detail_route_iterations]} {

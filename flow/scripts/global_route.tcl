@@ -19,9 +19,6 @@ unset_dont_use $hold_delay_cells
 
 # Set the routing layers and their spare capacity
 set_route_layers
-if {[info exists route_clock_layers]} {
-    set_routing_layers -signal $signal_layers -clock $route_clock_layers
-}
 
 # Route every net
 global_route -congestion_iterations $route_rounds -verbose \

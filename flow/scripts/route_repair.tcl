@@ -57,9 +57,6 @@ foreach net [$block getNets] {
 puts "Nets to route again: $rerouted"
 
 # Route every net and repair antennas
-if {[info exists route_clock_layers]} {
-    set clock_layers $route_clock_layers
-}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $reports/5_3_route_drc.rpt -verbose 1
 set antennas [check_antennas -report_file $reports/5_3_antennas.rpt]

@@ -70,12 +70,6 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 set route_rounds 50
 set antenna_rounds 3
 
-# The clock gates' copies drive about 700 short leaf nets. Held to M4-M6
-# with the rest of the tree, they left 48 overflows on the horizontal
-# layers at the data SRAMs' pin edges after 50 rounds, so the routers may
-# put clock nets on M2 and M3 too.
-set route_clock_layers M2-M6
-
 # Fill
 # Each gap takes a filler of its neighbours' flavour, so all three are listed.
 set fill_cells {
