@@ -422,6 +422,14 @@ if {[llength $other_clocks] > 0} {
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 detailed_placement -max_displacement $legalize_reach
+
+# Repair slew and capacitance after the timing repair
+# The clock gates' copies leave enable nets that span the copies, and the
+# setup repair left some of them too weak. On a trial top it gave 41 buffers
+# on 11 nets and took setup from -455 to -275 ps. A second legalization
+# places the new buffers.
+repair_design -verbose
+detailed_placement -max_displacement $legalize_reach
 check_placement -verbose
 
 # Report timing in functional mode at both corners

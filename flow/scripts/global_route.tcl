@@ -19,6 +19,9 @@ unset_dont_use $hold_delay_cells
 
 # Set the routing layers and their spare capacity
 set_route_layers
+if {[info exists route_adjustment]} {
+    set_global_routing_layer_adjustment $signal_layers $route_adjustment
+}
 
 # Route every net
 global_route -congestion_iterations $route_rounds -verbose \

@@ -64,11 +64,15 @@ set hold_buffer_percent 50
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 
 # Global route
-# The routes keep the placement's spare capacity of 0.25 on every layer.
-# With it the placement's estimate ended without overflow after three
-# rounds, while 0.5 on M2 and 0.35 on M3 still overflowed after 26.
+# Placement keeps 0.25 of every layer spare, with which its estimate ended
+# without overflow after three rounds, while 0.5 on M2 and 0.35 on M3 still
+# overflowed after 26. Every net from the west pins and the west data SRAMs
+# to the bank's middle passes the 17 um channel under the second data SRAM.
+# With 680 clock-gate copies the global route left 48 overflows of one or
+# two tracks there after 50 rounds, so the global router keeps 0.15 spare.
 set route_rounds 50
 set antenna_rounds 3
+set route_adjustment 0.15
 
 # Fill
 # Each gap takes a filler of its neighbours' flavour, so all three are listed.
