@@ -67,7 +67,7 @@ set fill_cells {
 # Detailed route
 # The first pass stopped after the router's second iteration (0 and 1), 75
 # minutes at eight threads, with 4,975 markers still falling. The router
-# now runs up to its tenth iteration on twelve threads, so that the top
+# now runs up to its fifth iteration on twelve threads, so that the top
 # reaches GDS and a whole sign-off run within a working session; it stops
 # earlier when no marker is left.
-set detail_route_iterations 9
+set detail_route_iterations 4
