@@ -8,7 +8,7 @@ or of another bank, and every bank output is captured by a register of the
 top or of another bank in the next cycle. The budgets below are the input and
 output delays of the bank's functional SDC, counted from the mean clock
 arrival at the bank's registers. The top does not use these figures, because
-it times the bank by the Liberty view of the placed bank.
+it times the bank by the Liberty view of the routed bank.
 
 Each such path has three parts within the period of 1176.5 ps less 35 ps of
 setup uncertainty, which leaves 1141.5 ps:

@@ -124,12 +124,12 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make synth` | synthesizes `lsu_bank` and then `kowhai_lsu` into `build/NAME/synth.v` |
-| `make place-bank`, `make place-top` | floorplan, power grid, scan flops and placement, a database after each stage |
+| `make place-bank`, `make place-top` | floorplan, power grid, scan flops and placement, a database after each stage; the top is built on the routed bank's abstract and views, or with `BANK_FROM=placed` on the placed bank's |
 | `make early` | `signoff run --early` on both levels |
 | `make route-bank`, `make views-bank` | the bank's scan stitching, clock tree, routing, fill and GDS, then its abstract and one timing view a corner |
 | `make route-top` | the top's scan stitching, clock trees, routing, fill and GDS with the bank's GDS |
 | `make repair-bank` | repair of slew, hold and setup on the routed bank, outside the chain to GDS (`runs/bank_route_second.rst`) |
-| `make signoff` | both levels from synthesis to GDS, a whole sign-off run of each and the own checks |
+| `make signoff` | both levels from synthesis to GDS, a whole sign-off run of each (the bank's beside the top's build) and the own checks |
 | `make model` | the Murphi models (outside CI) and the reference model's self-test |
 | `make xcheck` | the four-state Icarus simulation: no control output unknown after reset |
 | `make own-checks` | flat timing, scan shift and the targets that sign-off does not measure, on the routed levels (`doc/checks.rst`) |
