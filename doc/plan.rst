@@ -434,8 +434,8 @@ its registers directly. Before the tree is built, a clock gate with more than
 10 registers is copied once for every further group of up to 10, cut by
 location, and every gate becomes an ``ICGx5``, which drives ten registers
 within the 60 ps clock-pin slew at TT. A gate's clock pin then leads its
-registers by its own delay, about 50 ps at SS, instead of the 170 ps of a
-subtree below one gate of several hundred registers. The kit's stronger DC
+registers by its own delay instead of the 170 ps of a subtree below one
+gate of several hundred registers. The kit's stronger DC
 gates would take groups of 16, but they need about 110 ps of enable setup
 against 62 ps, and the enables are among the bank's closest paths. The SRAMs hang on the
 tree 25 ps ahead of the register nearest the mean, since their inputs need
