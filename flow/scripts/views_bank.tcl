@@ -40,6 +40,12 @@ foreach line [split [read $source] \n] {
         puts $copy $line
     }
 }
+
+# Time the two test inputs like the top's other inputs
+# Without the case analysis they reach the scan flops' and clock gates' test
+# pins, which the view's writer needs constrained.
+puts $copy {set_input_delay {*}$core_clock -max 600 [get_ports {scan_en test_mode}]}
+puts $copy {set_input_delay {*}$core_clock -min 0 [get_ports {scan_en test_mode}]}
 close $source
 close $copy
 set ::clock_tree_built 1
