@@ -401,12 +401,16 @@ puts "Before repair:\n[slack_summary]"
 # the clock in both modes.
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-# Keep the scan inputs' crossings out of the setup repair
+# Keep the scan inputs and the test inputs out of the setup repair
 # The scan inputs are timed against the core clock. With the scan enable
 # free they reach the registers of any other clock as crossings that no
 # repair can meet, and a chain of another clock starts with one in every
-# mode. Only the setup repair leaves them out.
+# mode. The scan enable and test mode are held in functional mode, and at
+# the top the banks' views carry the scan enable on to scan_out, a path of
+# more than 3 ns at the functional period that took the top's repair. Only
+# the setup repair leaves them out.
 set scan_ports [get_ports {scan_en test_mode scan_in*}]
+set test_ports [get_ports {scan_en test_mode}]
 set other_clocks {}
 foreach clock [all_clocks] {
     if {[get_property $clock full_name] ne $clock_pin} {
@@ -416,10 +420,12 @@ foreach clock [all_clocks] {
 if {[llength $other_clocks] > 0} {
     set_false_path -setup -from $scan_ports -to $other_clocks
 }
+set_false_path -setup -from $test_ports
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_tns_percent -skip_pin_swap -verbose
 if {[llength $other_clocks] > 0} {
     unset_path_exceptions -setup -from $scan_ports -to $other_clocks
 }
+unset_path_exceptions -setup -from $test_ports
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 detailed_placement -max_displacement $legalize_reach
 
