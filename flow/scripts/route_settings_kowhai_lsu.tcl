@@ -65,9 +65,8 @@ set fill_cells {
 }
 
 # Detailed route
-# The first pass stopped after the router's second iteration (0 and 1), 75
-# minutes at eight threads, with 4,975 markers still falling. The router
-# now runs up to its fifth iteration on twelve threads, so that the top
-# reaches GDS and a whole sign-off run within a working session; it stops
-# earlier when no marker is left.
-set detail_route_iterations 4
+# The top's router stops after its second iteration (0 and 1), which took
+# 75 minutes at eight threads in the first pass with 4,975 markers still
+# falling, so that the top reaches GDS and a whole sign-off run within a
+# working session. Its markers stay open.
+set detail_route_iterations 1
