@@ -265,8 +265,35 @@ timing model and are estimates.
      - 0
      - 4,975 router
      - 6,816 (73.5%)
+   * - ``bank_route_third``, placement
+     - lsu_bank
+     - placement
+     - -1.0
+     - -2.9
+     - 14.0
+     - 0
+     - not run
+     - 45.8%
+   * - ``bank_route_third``, clock tree
+     - lsu_bank
+     - clock tree
+     - -53.5
+     - -10,860
+     - 6.5
+     -
+     - not run
+     -
+   * - ``bank_route_third``
+     - lsu_bank
+     - GDS, whole sign-off
+     - -108.4
+     - -25,590
+     - -7.5
+     - 0
+     - 0 router, 0 deck
+     - 4,883 (48.1%)
 
-The routed bank of ``bank_route_second`` is drawn in ``lsu_bank_route.png``
+The routed bank of ``bank_route_third`` is drawn in ``lsu_bank_route.png``
 and the routed top of ``top_route_first`` in ``kowhai_lsu_route.png``. The
 current placements are drawn in ``lsu_bank_place.png`` and
 ``kowhai_lsu_place.png`` (macros and blocks grey, cells blue, signal pins

@@ -23,11 +23,15 @@ The block is not signed off. Rev A's RTL is frozen (commit 683236e, see the
 plan's "RTL freeze"). Both levels have been through scan stitching, clock
 trees, routing, fill and GDS, and each through a whole sign-off run.
 
-- The bank (`runs/bank_route_second.rst`, commit 916d94c, picture `runs/lsu_bank_route.png`)
-  routes with no marker and passes gate simulation, equivalence, DRC, LVS,
-  IR drop and utilization. It fails setup (-133.1 ps at SS on the freeze
-  select to the data SRAMs' addresses and to clock-gate enables, output
-  setup -51.8 ps) and clock-pin slew at TT (115.6 ps against 60 ps).
+- The bank (`runs/bank_route_third.rst`, picture `runs/lsu_bank_route.png`)
+  was rebuilt from synthesis with the slot pin order, clock gates of at most
+  ten registers and views that carry the scan ports. It routes with no
+  marker and passes every check but four, each on the pending list, so its
+  whole run ends SIGNOFF OPEN: setup -108.4 ps at SS on the reset and freeze
+  inputs to the clock-gate copies' enables and on the freeze select to the
+  data SRAMs, output setup -54.5 ps, hold -7.5 ps at FF on two SRAM write
+  data inputs, clock-pin slew 69.4 ps at TT on 9 pins, port skew 65.9 ps,
+  and slew over 320 ps on the gates' enable and test nets.
 - The top (`runs/top_route_first.rst`, commit e7d8b53, picture `runs/kowhai_lsu_route.png`)
   was routed with its detailed router stopped after two iterations (4,975
   markers), and on the placed bank's abstract, which left a 0.8 um strip
@@ -77,7 +81,7 @@ that holds that record.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, setup at placement | 1176 ps, WNS no worse than -59 ps | bank -33.4 ps, top -22.8 ps | `bank_depth24`, 7dba377; `top_placement_depth24` run 4, 4f110b7 |
+| core clock at SS, setup at placement | 1176 ps, WNS no worse than -59 ps | bank -1.0 ps, top -22.8 ps | `bank_route_third`; `top_placement_depth24` run 4, 4f110b7 |
 | load latency | 7 cycles pin to pin | 7, every load checked | bench, all runs, 6d90058 |
 | throughput of the sustained workload | at least 100% of the cost model | 100.00% (L2 latency 32) | bench `test=workload`, 6d90058 |
 | bench runs | pass at both levels | 12 of 12 | `signoff --only lock,design,bench`, 6d90058 |
@@ -86,15 +90,15 @@ that holds that record.
 | cells a bank | about 22,000 | 21,920 synthesized (24 entries) | `bank_depth24`, 7dba377 |
 | cells at the top | about 18,000 | 41,264 synthesized | `top_placement_depth24` runs 3 and 4, 4f110b7 |
 | SLVT share | at most 35% a level | bank 10.8%, top 15.9% (synthesis) | `bank_depth24`, `top_placement_depth24` |
-| partition utilization | 48% | 45.8% placed, 47.3% routed | `bank_depth24`, 7dba377; `bank_route_second`, 916d94c |
+| partition utilization | 48% | 45.8% placed, 48.1% routed | `bank_route_third` |
 | channels between partitions | at most 8 um | 4.32 um | `scripts/check_floorplan.py` on the top |
 | global-route overflow | none | bank 0, top 0 at placement | `bank_depth24`; `top_placement_depth24` run 4 and `top_route_guard`, 4f110b7 |
 | rev B cells per ECO | at most 1% of the level | bank 80 of 219, top 344 of 412 (estimate; module counts from 1c0eb7b, limits from the current levels) | `revb_estimate` |
-| static IR drop | 1.0% bank, 2.0% top | bank 0.89%; top not measured (221 clock buffers without supply) | `bank_route_second`, 916d94c; `top_route_first`, e7d8b53 |
-| routing layers | M1 to M6 bank, M1 to M7 top | bank routed on M2 to M6, no router marker; top routed on M2 to M7 with 4,975 router markers left | `bank_route_second`, 916d94c; `top_route_first`, e7d8b53 |
-| bank setup and hold after routing | no negative slack at SS, TT, FF | setup -133.1 ps at SS, output setup -51.8 ps; hold +2.4 ps (FF) | `bank_route_second`, 916d94c |
-| clock-pin slew at TT | at most 60 ps | bank 115.6 ps | `bank_route_second`, 916d94c |
-| whole sign-off | SIGNOFF PASS at both levels | bank SIGNOFF FAIL; top SIGNOFF FAIL | `bank_route_second`, 916d94c; `top_route_first`, e7d8b53 |
+| static IR drop | 1.0% bank, 2.0% top | bank 0.89%; top not measured (221 clock buffers without supply) | `bank_route_third`; `top_route_first`, e7d8b53 |
+| routing layers | M1 to M6 bank, M1 to M7 top | bank routed on M2 to M6, no router marker; top routed on M2 to M7 with 4,975 router markers left | `bank_route_third`; `top_route_first`, e7d8b53 |
+| bank setup and hold after routing | no negative slack at SS, TT, FF | setup -108.4 ps at SS, output setup -54.5 ps; hold -7.5 ps (FF) | `bank_route_third` |
+| clock-pin slew at TT | at most 60 ps | bank 69.4 ps (9 of 6,314 pins) | `bank_route_third` |
+| whole sign-off | SIGNOFF PASS at both levels | bank SIGNOFF OPEN; top SIGNOFF FAIL | `bank_route_third`; `top_route_first`, e7d8b53 |
 
 The top is over its planned size. Its eight 128-bit lane rotates (store data at
 E2, load data at E7) and the exact pseudo-LRU, which takes four hit updates a
