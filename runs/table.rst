@@ -292,6 +292,24 @@ timing model and are estimates.
      - 0
      - 0 router, 0 deck
      - 4,883 (48.1%)
+   * - ``top_route_second``, clock trees
+     - kowhai_lsu
+     - clock trees
+     - -117.3
+     - -59,817
+     - -7.4
+     -
+     - not run
+     -
+   * - ``top_route_second``, global route
+     - kowhai_lsu
+     - global route
+     - -216.8
+     - -146,598
+     - -39.1
+     - 0
+     - not run
+     -
 
 The routed bank of ``bank_route_third`` is drawn in ``lsu_bank_route.png``
 and the routed top of ``top_route_first`` in ``kowhai_lsu_route.png``. The

@@ -1,0 +1,83 @@
+Top to GDS, second pass
+=======================
+
+The top was built again from synthesis in an empty build folder, on the
+routed bank of ``bank_route_third``: its abstract, GDS and timing views
+(``BANK_FROM=routed``, now the default), four threads a stage and twelve in
+the detailed router.
+
+Changes since ``top_route_first``
+---------------------------------
+
+* The pin placer now splits plain bus names, so the north pins run in slot
+  order with ``clk``, ``freeze`` and ``rst_n`` between slots 1 and 2, at the
+  middle of the north edge instead of the north-east corner. Each bank's
+  trunk now reaches its pin within 20 ps of its target, and the register
+  tree's root takes four delay buffers instead of six.
+* The top is placed and routed on the routed bank's abstract, which the
+  macros check compares with the bank's own.
+* ``scan_in[20]`` and ``scan_out[20]`` are timed against ``ring_clk`` in both
+  modes, since chain 20 holds the ring_clk flops.
+* Each constant load gets its own tie cell (159 new cells at the top), and
+  the clock cells' do-not-touch mark is cleared before ``global_connect``.
+* Clock gates are ``ICGx5`` with at most 10 registers, as in the bank: 17
+  gates gave 464 more copies. After the tree's timing repair,
+  ``repair_design`` fixed 32 slew violations with 16 buffers.
+* The banks' views carry ``scan_en`` on to ``scan_out``. With ``scan_en``
+  free in the tree's setup repair, that path came to -3 ns at the functional
+  period and held the repair for twelve minutes, so the setup repair now leaves
+  ``scan_en`` and ``test_mode`` out. The first build of the tree was stopped
+  there and the stage ran again.
+* The fixed AXI fields and the unused response fields are listed under
+  ``[[allow]]`` in ``signoff/kowhai_lsu.toml``.
+
+Clock trees::
+
+    Registers' mean clock arrival 602.2 ps at the slow corner, 4 delay buffers at the root
+    block         buffers   pin_ps target_ps  tree_ps  regs_ps
+    u_bank3             1    359.7    343.3    258.9    618.5
+    u_bank2             1    362.6    343.3    258.9    621.5
+    u_bank1             2    348.0    343.3    258.9    606.9
+    u_bank0             2    349.8    343.3    258.9    608.7
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - slow setup WNS, TNS
+     - hold WNS slow, fast
+     - fast setup WNS
+     - added
+   * - clock trees, before repair
+     -
+     - -1,665.2 ps, -549,745 ps
+     - -83.8 ps, -62.5 ps
+     - -582.7 ps
+     -
+   * - clock trees, after repair
+     - 1,681 s
+     - -117.3 ps, -59,817 ps
+     - -2.5 ps, -7.4 ps
+     - +100.5 ps
+     - 35 buffers, 4 clones, 6 hold buffers, 16 slew buffers
+   * - global route, after repair
+     - 1,638 s
+     - -216.8 ps, -146,598 ps
+     - -38.0 ps, -39.1 ps
+     - +21.6 ps
+     - 130 slew buffers, 658 hold buffers
+
+The global route ended without overflow (27.8% of the derated tracks on M2
+to M7, 1,568,475 um, M2 the fullest at 37.8%).
+
+After the tree the worst setup paths are the AXI read ID into the miss
+unit's field gate and its copies (-117.3 ps), where the first pass's worst
+were ``scan_in[20]`` and the freeze fan-out to the request stage's gate
+copies. On the global routes the worst is the request decode from
+``u_request.e1_addr`` to ``req_pass``, 1,261 ps of logic launched 83 ps
+after its capture, and the worst hold paths are the AXI read data and slot
+write data inputs into their first registers (-39.1 ps at FF). The hold
+repair had ended at +8.0 ps on its own estimate, before the incremental
+route and the legalization, and the cause of the difference was not looked
+into.

@@ -23,7 +23,7 @@ The block is not signed off. Rev A's RTL is frozen (commit 683236e, see the
 plan's "RTL freeze"). Both levels have been through scan stitching, clock
 trees, routing, fill and GDS, and each through a whole sign-off run.
 
-- The bank (`runs/bank_route_third.rst`, picture `runs/lsu_bank_route.png`)
+- The bank (`runs/bank_route_third.rst`, commit 42baa6f, picture `runs/lsu_bank_route.png`)
   was rebuilt from synthesis with the slot pin order, clock gates of at most
   ten registers and views that carry the scan ports. It routes with no
   marker and passes every check but four, each on the pending list, so its
@@ -39,12 +39,21 @@ trees, routing, fill and GDS, and each through a whole sign-off run.
   yet. Its whole sign-off run fails setup (-1,054.7 ps, led by `scan_in[20]`, which the constraints time
   against `clk` while chain 20 runs on `ring_clk`), LVS (265 shorts), DRC,
   the supply connection of 221 clock buffers, and the flat timing check.
+  The top's second pass (`runs/top_route_second.rst`) is built on the routed
+  bank's views with the flow's fixes for those causes. Its record holds the
+  clock trees (-117.3 ps after repair, against -1,072.1 ps) and the global
+  route (no overflow). Its detailed route, GDS and whole run are not
+  recorded, so the top's open items in `signoff/pending` still name the
+  first pass.
 
 Open items stand in `signoff/pending`. Not done yet: a converged detailed
-route of the top on an abstract that blocks the bank's whole outline, a clock
-tree of the bank that meets the clock-pin slew, the bank's setup on the
-freeze select, a run of `make signoff` from a clean checkout (its stages take
-about five hours here), and both revisions' ECOs.
+route of the top, the top's whole run on its second pass, the bank's
+clock-pin slew on 9 pins and its setup on the reset and freeze inputs, the
+repair after routing, and both revisions' ECOs. `make signoff` was started
+once, on a build folder that `make synth`, `make route-bank` and
+`make views-bank` had filled from empty: it ran the bank's whole run to the
+end, and its top branch was stopped at the clock trees when the setup repair
+stalled on the `scan_en` path. It has not run to the end.
 
 Closed:
 
@@ -81,7 +90,7 @@ that holds that record.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, setup at placement | 1176 ps, WNS no worse than -59 ps | bank -1.0 ps, top -22.8 ps | `bank_route_third`; `top_placement_depth24` run 4, 4f110b7 |
+| core clock at SS, setup at placement | 1176 ps, WNS no worse than -59 ps | bank -1.0 ps, top -22.8 ps | `bank_route_third`, 42baa6f; `top_placement_depth24` run 4, 4f110b7 |
 | load latency | 7 cycles pin to pin | 7, every load checked | bench, all runs, 6d90058 |
 | throughput of the sustained workload | at least 100% of the cost model | 100.00% (L2 latency 32) | bench `test=workload`, 6d90058 |
 | bench runs | pass at both levels | 12 of 12 | `signoff --only lock,design,bench`, 6d90058 |
@@ -90,15 +99,15 @@ that holds that record.
 | cells a bank | about 22,000 | 21,920 synthesized (24 entries) | `bank_depth24`, 7dba377 |
 | cells at the top | about 18,000 | 41,264 synthesized | `top_placement_depth24` runs 3 and 4, 4f110b7 |
 | SLVT share | at most 35% a level | bank 10.8%, top 15.9% (synthesis) | `bank_depth24`, `top_placement_depth24` |
-| partition utilization | 48% | 45.8% placed, 48.1% routed | `bank_route_third` |
+| partition utilization | 48% | 45.8% placed, 48.1% routed | `bank_route_third`, 42baa6f |
 | channels between partitions | at most 8 um | 4.32 um | `scripts/check_floorplan.py` on the top |
 | global-route overflow | none | bank 0, top 0 at placement | `bank_depth24`; `top_placement_depth24` run 4 and `top_route_guard`, 4f110b7 |
 | rev B cells per ECO | at most 1% of the level | bank 80 of 219, top 344 of 412 (estimate; module counts from 1c0eb7b, limits from the current levels) | `revb_estimate` |
-| static IR drop | 1.0% bank, 2.0% top | bank 0.89%; top not measured (221 clock buffers without supply) | `bank_route_third`; `top_route_first`, e7d8b53 |
-| routing layers | M1 to M6 bank, M1 to M7 top | bank routed on M2 to M6, no router marker; top routed on M2 to M7 with 4,975 router markers left | `bank_route_third`; `top_route_first`, e7d8b53 |
-| bank setup and hold after routing | no negative slack at SS, TT, FF | setup -108.4 ps at SS, output setup -54.5 ps; hold -7.5 ps (FF) | `bank_route_third` |
-| clock-pin slew at TT | at most 60 ps | bank 69.4 ps (9 of 6,314 pins) | `bank_route_third` |
-| whole sign-off | SIGNOFF PASS at both levels | bank SIGNOFF OPEN; top SIGNOFF FAIL | `bank_route_third`; `top_route_first`, e7d8b53 |
+| static IR drop | 1.0% bank, 2.0% top | bank 0.89%; top not measured (221 clock buffers without supply) | `bank_route_third`, 42baa6f; `top_route_first`, e7d8b53 |
+| routing layers | M1 to M6 bank, M1 to M7 top | bank routed on M2 to M6, no router marker; top routed on M2 to M7 with 4,975 router markers left | `bank_route_third`, 42baa6f; `top_route_first`, e7d8b53 |
+| bank setup and hold after routing | no negative slack at SS, TT, FF | setup -108.4 ps at SS, output setup -54.5 ps; hold -7.5 ps (FF) | `bank_route_third`, 42baa6f |
+| clock-pin slew at TT | at most 60 ps | bank 69.4 ps (9 of 6,314 pins) | `bank_route_third`, 42baa6f |
+| whole sign-off | SIGNOFF PASS at both levels | bank SIGNOFF OPEN; top SIGNOFF FAIL | `bank_route_third`, 42baa6f; `top_route_first`, e7d8b53 |
 
 The top is over its planned size. Its eight 128-bit lane rotates (store data at
 E2, load data at E7) and the exact pseudo-LRU, which takes four hit updates a
