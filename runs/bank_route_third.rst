@@ -115,7 +115,9 @@ Open, each a row in ``signoff/pending``:
      - no row
      - not a sign-off candidate
 
-Skew is 98.5 ps, insertion 279.8 ps at SS. The routed bank is drawn in
+Skew is 98.5 ps, insertion 279.8 ps at SS. The project's scan shift
+(``make scan-shift-bank``) passes through the four chains of the routed
+netlist (1,578 and 1,579 flops). The routed bank is drawn in
 ``lsu_bank_route.png``.
 
 Not done: the repair after routing (``make repair-bank``) was not run on
