@@ -310,9 +310,18 @@ timing model and are estimates.
      - 0
      - not run
      -
+   * - ``top_route_second``
+     - kowhai_lsu
+     - GDS (detailed route cut to two iterations), no sign-off run
+     - -226.6
+     - -147,390
+     - -4.2
+     - 0
+     - 5,725 router
+     - 6,974 (73.5%)
 
 The routed bank of ``bank_route_third`` is drawn in ``lsu_bank_route.png``
-and the routed top of ``top_route_first`` in ``kowhai_lsu_route.png``. The
+and the routed top of ``top_route_second`` in ``kowhai_lsu_route.png``. The
 current placements are drawn in ``lsu_bank_place.png`` and
 ``kowhai_lsu_place.png`` (macros and blocks grey, cells blue, signal pins
 red).

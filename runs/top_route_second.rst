@@ -4,7 +4,7 @@ Top to GDS, second pass
 The top was built again from synthesis in an empty build folder, on the
 routed bank of ``bank_route_third``: its abstract, GDS and timing views
 (``BANK_FROM=routed``, now the default), four threads a stage and twelve in
-the detailed router.
+the detailed router, through fill and GDS.
 
 Changes since ``top_route_first``
 ---------------------------------
@@ -81,3 +81,32 @@ write data inputs into their first registers (-39.1 ps at FF). The hold
 repair had ended at +8.0 ps on its own estimate, before the incremental
 route and the legalization, and the cause of the difference was not looked
 into.
+
+Detailed route
+--------------
+
+The detailed route stopped after its second iteration, as the committed
+setting asks (27,439 and then 5,725 markers, against 25,029 and 4,975 in
+the first pass). The stage took 124 minutes on twelve threads
+(peak 24 GB), with a niced CI run of the project beside the first, and
+the antenna check found no violation. Finish and fill took 294 s.
+
+.. list-table:: Timing on the flow's own extraction
+   :header-rows: 1
+
+   * - pass
+     - slow setup WNS, TNS
+     - hold WNS slow, fast
+     - fast setup WNS
+   * - ``top_route_first``
+     - -1,032.3 ps, -231,004 ps
+     - -12.3 ps, -26.2 ps
+     - -638.8 ps
+   * - ``top_route_second``
+     - -226.6 ps, -147,390 ps
+     - -2.3 ps, -4.2 ps
+     - +15.1 ps
+
+The finished top has 53,792 cells with taps (6,974 um2) at 73.5%
+utilization, drawn in ``kowhai_lsu_route.png``. Its whole sign-off run was
+not made within this session.

@@ -11,7 +11,7 @@ slot and return crossbars, the freeze logic, a four-entry miss tracker with
 pseudo-LRU, refill and copyback line buffers, an AXI4 master to the L2 and a
 register ring on its own clock.
 
-![kowhai_lsu routed, first pass](runs/kowhai_lsu_route.png)
+![kowhai_lsu routed, second pass](runs/kowhai_lsu_route.png)
 
 The documents are in `doc/`: the plan (`plan.rst`), the interface
 (`interface.rst`), the port budgets (`budgets.rst`), the protocol models
@@ -32,19 +32,20 @@ trees, routing, fill and GDS, and each through a whole sign-off run.
   data SRAMs, output setup -54.5 ps, hold -7.5 ps at FF on two SRAM write
   data inputs, clock-pin slew 69.4 ps at TT on 9 pins, port skew 65.9 ps,
   and slew over 320 ps on the gates' enable and test nets.
-- The top (`runs/top_route_first.rst`, commit e7d8b53, picture `runs/kowhai_lsu_route.png`)
+- The top (`runs/top_route_first.rst`, commit e7d8b53)
   was routed with its detailed router stopped after two iterations (4,975
   markers), and on the placed bank's abstract, which left a 0.8 um strip
   at the banks' north edge free, so its routing, DRC and LVS cannot pass
   yet. Its whole sign-off run fails setup (-1,054.7 ps, led by `scan_in[20]`, which the constraints time
   against `clk` while chain 20 runs on `ring_clk`), LVS (265 shorts), DRC,
   the supply connection of 221 clock buffers, and the flat timing check.
-  The top's second pass (`runs/top_route_second.rst`) is built on the routed
-  bank's views with the flow's fixes for those causes. Its record holds the
-  clock trees (-117.3 ps after repair, against -1,072.1 ps) and the global
-  route (no overflow). Its detailed route, GDS and whole run are not
-  recorded, so the top's open items in `signoff/pending` still name the
-  first pass.
+  The top's second pass (`runs/top_route_second.rst`, picture
+  `runs/kowhai_lsu_route.png`) is built on the routed bank's views with the
+  flow's fixes for those causes and reaches GDS, again with its detailed
+  router stopped after two iterations (5,725 markers). On the flow's own
+  extraction its setup is -226.6 ps at SS (against -1,032.3 ps) and its hold
+  -4.2 ps at FF. Its whole sign-off run was not made, so the top's open items
+  in `signoff/pending` still name the first pass.
 
 Open items stand in `signoff/pending`. Not done yet: a converged detailed
 route of the top, the top's whole run on its second pass, the bank's
