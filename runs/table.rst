@@ -322,6 +322,6 @@ timing model and are estimates.
 
 The routed bank of ``bank_route_third`` is drawn in ``lsu_bank_route.png``
 and the routed top of ``top_route_second`` in ``kowhai_lsu_route.png``. The
-current placements are drawn in ``lsu_bank_place.png`` and
-``kowhai_lsu_place.png`` (macros and blocks grey, cells blue, signal pins
+bank's current placement is drawn in ``lsu_bank_place.png`` and the top's
+first-pass placement in ``kowhai_lsu_place.png`` (macros and blocks grey, cells blue, signal pins
 red).
