@@ -110,3 +110,14 @@ the antenna check found no violation. Finish and fill took 294 s.
 The finished top has 53,792 cells with taps (6,974 um2) at 73.5%
 utilization, drawn in ``kowhai_lsu_route.png``. Its whole sign-off run was
 not made within this session.
+
+Partial sign-off
+----------------
+
+``signoff run --only structure,crossings,grid,macros,constrained`` (fifteen
+threads, its own ``--out``) read the finished top. Structure passed with the
+41 constant outputs and 7 unread inputs listed, crossings passed in the
+functional mode (the shift mode only shifts the chains and was not
+searched), and the grid passed with every cell on its supplies. Each of the
+three failed only on its pending row of the first pass, and those rows are
+removed. The macros and constrained checks had not ended when this record was committed.
