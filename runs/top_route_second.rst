@@ -120,4 +120,7 @@ threads, its own ``--out``) read the finished top. Structure passed with the
 functional mode (the shift mode only shifts the chains and was not
 searched), and the grid passed with every cell on its supplies. Each of the
 three failed only on its pending row of the first pass, and those rows are
-removed. The macros and constrained checks had not ended when this record was committed.
+removed. The macros check found the routed bank's abstract, GDS and views
+consistent with the top's copy of the bank, and likewise failed only on its
+first-pass row, now removed. The constrained check had not ended when this
+record was committed.

@@ -45,7 +45,7 @@ trees, routing, fill and GDS, and each through a whole sign-off run.
   router stopped after two iterations (5,725 markers). On the flow's own
   extraction its setup is -226.6 ps at SS (against -1,032.3 ps) and its hold
   -4.2 ps at FF. Its whole sign-off run was not made. A partial run passed
-  structure, crossings and the grid, whose rows are gone, and the top's
+  structure, crossings, the grid and the macros check, whose rows are gone, and the top's
   other open items in `signoff/pending` still name the first pass.
 
 Open items stand in `signoff/pending`. Not done yet: a converged detailed
