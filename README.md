@@ -39,7 +39,7 @@ trees, routing, fill and GDS, and each through a whole sign-off run.
   yet. Its whole sign-off run fails setup (-1,054.7 ps, led by `scan_in[20]`, which the constraints time
   against `clk` while chain 20 runs on `ring_clk`), LVS (265 shorts), DRC,
   the supply connection of 221 clock buffers, and the flat timing check.
-  The top's second pass (`runs/top_route_second.rst`, picture
+  The top's second pass (`runs/top_route_second.rst`, commit 225ec35, picture
   `runs/kowhai_lsu_route.png`) is built on the routed bank's views with the
   flow's fixes for those causes and reaches GDS, again with its detailed
   router stopped after two iterations (5,725 markers). On the flow's own
