@@ -7,7 +7,7 @@ include flow/config.mk
 SIGNOFF := signoff run -j $(NUM_THREADS)
 YOSYS   := yosys -q
 
-.PHONY: all synth synth-bank synth-top check check-bank check-top early early-bank early-top test signoff signoff-bank signoff-top model clean
+.PHONY: all synth synth-bank synth-top check check-bank check-top early early-bank early-top test signoff signoff-bank model clean
 .SECONDARY:
 
 all: synth
@@ -91,27 +91,24 @@ test:
 # Whole sign-off
 # Both levels are built to GDS from a clean checkout, the bank first, since
 # the top reads its abstract and views. The bank's whole run goes beside the
-# top's build and then beside the top's whole run, which starts once the top
-# is routed; on a build folder whose stages are current the two runs go side
-# by side at once. Each level's whole run writes build/signoff/NAME, and the
-# own checks read both. A failing run does not stop the next one, and the
-# target fails if any did.
-SIGNOFF_TOP_THREADS ?= 8
-SIGNOFF_TOP := signoff run -j $(SIGNOFF_TOP_THREADS)
+# top's build, and the top's whole run takes the router's threads once both
+# have ended: its levels check reads the bank's finished run, and a top run
+# started beside the bank's found none. Each level's whole run writes
+# build/signoff/NAME, and the own checks read both. A failing run does not
+# stop the next one, and the target fails if any did.
+SIGNOFF_TOP := signoff run -j $(ROUTE_THREADS_kowhai_lsu)
 
 signoff:
 	$(MAKE) synth
 	$(MAKE) route-bank views-bank
 	status=0; \
-	$(MAKE) -j 2 -k signoff-bank signoff-top || status=1; \
+	$(MAKE) -j 2 -k signoff-bank route-top || status=1; \
+	$(SIGNOFF_TOP) signoff/kowhai_lsu.toml || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
 signoff-bank:
 	$(SIGNOFF) signoff/lsu_bank.toml
-
-signoff-top: route-top
-	$(SIGNOFF_TOP) signoff/kowhai_lsu.toml
 
 # Protocol models
 model:
