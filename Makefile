@@ -104,7 +104,7 @@ signoff:
 	status=0; \
 	$(MAKE) -j 2 -k signoff-bank route-top || status=1; \
 	$(SIGNOFF_TOP) signoff/kowhai_lsu.toml || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
 signoff-bank:
