@@ -136,8 +136,9 @@ the current pass of the bundle in E4 again after the miss service.
        load and freeze pins spread along the whole north edge on M7 over the
        north banks.
      - the floorplan check script (pin sides and layers) and the global route
-       of the trial placement; run ``top_route_first``, whose global route
-       after the clock trees ends without overflow
+       of the trial placement; runs ``top_route_first`` and
+       ``top_route_second``, whose global routes after the clock trees end
+       without overflow
    * - DR-11
      - The spine could not carry the buses.
      - At the middle of a 36 um north-south spine about 1,980 wires cross
@@ -146,8 +147,9 @@ the current pass of the bundle in E4 again after the miss service.
      - The east-west spine carries the request buses on horizontal layers
        along its length, and one result bus a bank replaces four, so the far
        banks send 256 wires instead of 1,024.
-     - the overflow report of the trial global route; run
-       ``top_route_first``, no overflow on M2 to M7 after the clock trees
+     - the overflow report of the trial global route; runs
+       ``top_route_first`` and ``top_route_second``, no overflow on M2 to M7
+       after the clock trees (27.8% of the tracks used in the second)
    * - DR-12
      - A bank outline sized from the synthesized area ends above 48%
        utilization.
@@ -157,8 +159,8 @@ the current pass of the bundle in E4 again after the miss service.
      - medium
      - The outline is set from the projected routed area, and the SRAM clock
        pins hang on the register clock tree.
-     - the utilization check on each routed bank; run
-       ``bank_route_second``, 47.3%
+     - the utilization check on each routed bank; runs
+       ``bank_route_second``, 47.3%, and ``bank_route_third``, 48.1%
 
    * - DR-13
      - The frozen-cycle side path put two cycles of work into one.

@@ -310,15 +310,24 @@ timing model and are estimates.
      - 0
      - not run
      -
-   * - ``top_route_second``
+   * - ``top_route_second``, flow's extraction
      - kowhai_lsu
-     - GDS (detailed route cut to two iterations), no sign-off run
+     - GDS (detailed route cut to two iterations)
      - -226.6
      - -147,390
      - -4.2
      - 0
      - 5,725 router
      - 6,974 (73.5%)
+   * - ``top_route_second``, whole sign-off
+     - kowhai_lsu
+     - GDS, whole sign-off (SIGNOFF FAIL)
+     - -226.6
+     - -142,300
+     - -58.6
+     - 0
+     - 5,315 router, 477 deck
+     - 6,857 (73.5%)
 
 The routed bank of ``bank_route_third`` is drawn in ``lsu_bank_route.png``
 and the routed top of ``top_route_second`` in ``kowhai_lsu_route.png``. The

@@ -108,8 +108,7 @@ the antenna check found no violation. Finish and fill took 294 s.
      - +15.1 ps
 
 The finished top has 53,792 cells with taps (6,974 um2) at 73.5%
-utilization, drawn in ``kowhai_lsu_route.png``. Its whole sign-off run was
-not made within this session.
+utilization, drawn in ``kowhai_lsu_route.png``.
 
 Partial sign-off
 ----------------
@@ -124,3 +123,51 @@ removed. The macros check found the routed bank's abstract, GDS and views
 consistent with the top's copy of the bank, and likewise failed only on its
 first-pass row, now removed. The constrained check had not ended when this
 record was committed.
+
+Whole sign-off run
+------------------
+
+``make signoff`` ran ``signoff run -j 8 signoff/kowhai_lsu.toml`` on this
+build beside the bank's whole run (``runs/make_signoff_first.rst``). It
+took 7,969 s and ended SIGNOFF FAIL: 20 checks passed, constrained failed
+only because its first-pass pending row no longer matched a miss (the row
+is removed), and routing, ir, drc, lvs, slack, clocks, electrical, levels
+and record are open, each with a pending row that names this run.
+
+* Passed: lock, size, design, structure, equiv, rtl, bench, coverage,
+  mutants, gatesim, crossings, placement, macros, grid, power, corners,
+  parasitics, sdc, exceptions, goals.
+* Slack: setup -226.6 ps at SS on 2,024 of 17,800 endpoints (-142.3 ns in
+  all), the request decode from ``u_request.e1_addr`` to ``req_pass``;
+  +1.1 ps at TT and +76.2 ps at FF; output setup -24.3 ps on 4 of 757
+  outputs, a bank's ``scan_out`` to the top's; shift-mode setup +357.4 ps.
+  Hold -58.6 ps at SS, -53.2 ps at TT and -53.5 ps at FF (243, 363 and 447
+  endpoints), from ``slot_wdata`` and ``axi_rdata`` to their first
+  registers. At FF the worst, ``axi_rdata[35]`` to
+  ``u_miss.u_refill.receive_data[35]``, has its port delay referred to a
+  register clocked at 307 ps while the capturing register is clocked at
+  433 ps, behind a clock-gate copy and a leaf buffer that takes 80 ps.
+  The flow's own report on its extraction read -4.2 ps of hold at FF; the
+  difference was not traced.
+* Clocks: port skew 105.7 ps at SS against 58.8 ps (102 of 1,621 port
+  registers; 88.9 ps at TT, 77.6 ps at FF), clock-pin slew 117.2 ps at TT
+  against 60 ps on 75 of 6,308 pins; insertion 567.0 ps and skew 171.5 ps
+  at SS on the top's own registers.
+* Electrical: slew over 320 ps on 506 pins at SS, 150 at TT and 156 at FF,
+  on the request stage's clock-gate enables and input port buffers.
+* Routing: 5,315 router markers in 27 rules, 4,768 of them in the spine
+  between the bank rows (x 200 to 400 um, y 100 to 200 um), and 611 shorts;
+  LVS found 286 shorts, VDD to VSS among them; the deck found 477 markers in
+  10 rules in 335 of 1,674 windows.
+* IR: static drop 3.96% on VDD and 3.46% on VSS against 2.0%, worst at the
+  copyback line buffer's mask SRAMs at the west edge.
+* Levels: the check found no run of the bank's own, since both runs had
+  started together and the bank's folder was empty. A later
+  ``signoff run --only levels`` (own ``--out``) read the bank's finished run
+  and reported it OPEN. ``make signoff`` again starts the top's run after
+  the bank's.
+
+Figures of the run: 49,768 placed cells, 6,856.7 um2 of standard cells,
+111,003.7 um2 of macros, core 160,422 um2 (530.5 x 302.4 um), die 164,039
+um2 (534.8 x 306.7 um), 73.5% utilization; 1,450,978 um of wire and 705,861
+vias; 29.7 mW over the workload for the top's own cells and SRAMs, the banks not included.

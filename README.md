@@ -32,30 +32,36 @@ trees, routing, fill and GDS, and each through a whole sign-off run.
   data SRAMs, output setup -54.5 ps, hold -7.5 ps at FF on two SRAM write
   data inputs, clock-pin slew 69.4 ps at TT on 9 pins, port skew 65.9 ps,
   and slew over 320 ps on the gates' enable and test nets.
-- The top (`runs/top_route_first.rst`, commit e7d8b53)
-  was routed with its detailed router stopped after two iterations (4,975
-  markers), and on the placed bank's abstract, which left a 0.8 um strip
-  at the banks' north edge free, so its routing, DRC and LVS cannot pass
-  yet. Its whole sign-off run fails setup (-1,054.7 ps, led by `scan_in[20]`, which the constraints time
-  against `clk` while chain 20 runs on `ring_clk`), LVS (265 shorts), DRC,
-  the supply connection of 221 clock buffers, and the flat timing check.
-  The top's second pass (`runs/top_route_second.rst`, commit 225ec35, picture
-  `runs/kowhai_lsu_route.png`) is built on the routed bank's views with the
-  flow's fixes for those causes and reaches GDS, again with its detailed
-  router stopped after two iterations (5,725 markers). On the flow's own
-  extraction its setup is -226.6 ps at SS (against -1,032.3 ps) and its hold
-  -4.2 ps at FF. Its whole sign-off run was not made. A partial run passed
-  structure, crossings, the grid and the macros check, whose rows are gone, and the top's
-  other open items in `signoff/pending` still name the first pass.
+- The top (`runs/top_route_second.rst`, picture `runs/kowhai_lsu_route.png`)
+  is built on the routed bank's abstract and views and reaches GDS with its
+  detailed router stopped after two iterations by the committed setting.
+  Its whole sign-off run ends SIGNOFF FAIL, and every miss is on the pending
+  list: setup -226.6 ps at SS on the request decode to `req_pass` (+1.1 ps
+  at TT, +76.2 ps at FF), hold -58.6 ps at the slot write data and AXI read
+  data inputs, whose registers are clocked up to 106 ps after the mean that
+  the port budgets name (port skew 105.7 ps against 58.8 ps), clock-pin
+  slew 117.2 ps on 75 pins, slew over 320 ps on the request stage's gate
+  enables, 5,315 router markers and 611 shorts in the spine (LVS 286
+  shorts, 477 deck markers), static IR drop 3.96% against 2.0% at the
+  copyback line buffer's SRAMs, and the levels check, which needs the
+  bank's own run to pass. Its constrained check failed only on a stale
+  pending row, now removed. The first pass's record is
+  `runs/top_route_first.rst`.
+- `make signoff` ran to the end once (`runs/make_signoff_first.rst`), on a
+  build folder whose stages were all current, so it rebuilt nothing and ran
+  the two whole runs and the flat timing check, which fails; the scan shift
+  and target checks, which it then skipped, ran right after it, and
+  `make signoff` now runs every own check (`-k`). The scan shift passes through all 21 chains of
+  the routed top; the target checks fail on the bank's utilization (48.1%),
+  the port registers' flat clock arrivals and the IR drop across the levels
+  (4.85%). It has not yet run from an empty build folder in one invocation;
+  each stage has been built from empty by the same make targets.
 
 Open items stand in `signoff/pending`. Not done yet: a converged detailed
-route of the top, the top's whole run on its second pass, the bank's
-clock-pin slew on 9 pins and its setup on the reset and freeze inputs, the
-repair after routing, and both revisions' ECOs. `make signoff` was started
-once, on a build folder that `make synth`, `make route-bank` and
-`make views-bank` had filled from empty: it ran the bank's whole run to the
-end, and its top branch was stopped at the clock trees when the setup repair
-stalled on the `scan_en` path. It has not run to the end.
+route of the top and the hold, port skew, slew and IR-drop work that its
+whole run asks for; the bank's clock-pin slew on 9 pins and its setup on the
+reset and freeze inputs; the repair after routing; and both revisions'
+ECOs.
 
 Closed:
 
@@ -100,16 +106,18 @@ that holds that record.
 | mutants | 85% of 30, 70% of 20 in control | bank 30/30 and 17/20, top 30/30 and 19/20 | `mutants` (CI on 054976c) |
 | cells a bank | about 22,000 | 21,920 synthesized (24 entries) | `bank_depth24`, 7dba377 |
 | cells at the top | about 18,000 | 41,264 synthesized | `top_placement_depth24` runs 3 and 4, 4f110b7 |
-| SLVT share | at most 35% a level | bank 10.8%, top 15.9% (synthesis) | `bank_depth24`, `top_placement_depth24` |
-| partition utilization | 48% | 45.8% placed, 48.1% routed | `bank_route_third`, 42baa6f |
+| SLVT share | at most 35% a level | bank 10.8%, top 15.9% (synthesis); bank 9.0%, top 9.3% (routed) | `bank_depth24`, `top_placement_depth24`; `make_signoff_first` |
+| partition utilization | 48% | 45.8% placed, 48.1% routed (over) | `bank_route_third`, 42baa6f; `make_signoff_first` |
 | channels between partitions | at most 8 um | 4.32 um | `scripts/check_floorplan.py` on the top |
 | global-route overflow | none | bank 0, top 0 at placement | `bank_depth24`; `top_placement_depth24` run 4 and `top_route_guard`, 4f110b7 |
 | rev B cells per ECO | at most 1% of the level | bank 80 of 219, top 344 of 412 (estimate; module counts from 1c0eb7b, limits from the current levels) | `revb_estimate` |
-| static IR drop | 1.0% bank, 2.0% top | bank 0.89%; top not measured (221 clock buffers without supply) | `bank_route_third`, 42baa6f; `top_route_first`, e7d8b53 |
-| routing layers | M1 to M6 bank, M1 to M7 top | bank routed on M2 to M6, no router marker; top routed on M2 to M7 with 4,975 router markers left | `bank_route_third`, 42baa6f; `top_route_first`, e7d8b53 |
+| static IR drop | 1.0% bank, 2.0% top, 3% across the levels | bank 0.89%; top 3.96%; 4.85% across the levels | `bank_route_third`, 42baa6f; `top_route_second`, `make_signoff_first` |
+| routing layers | M1 to M6 bank, M1 to M7 top | bank routed on M2 to M6, no router marker; top routed on M2 to M7 with 5,315 router markers left | `bank_route_third`, 42baa6f; `top_route_second` |
 | bank setup and hold after routing | no negative slack at SS, TT, FF | setup -108.4 ps at SS, output setup -54.5 ps; hold -7.5 ps (FF) | `bank_route_third`, 42baa6f |
-| clock-pin slew at TT | at most 60 ps | bank 69.4 ps (9 of 6,314 pins) | `bank_route_third`, 42baa6f |
-| whole sign-off | SIGNOFF PASS at both levels | bank SIGNOFF OPEN; top SIGNOFF FAIL | `bank_route_third`, 42baa6f; `top_route_first`, e7d8b53 |
+| clock-pin slew at TT | at most 60 ps | bank 69.4 ps (9 of 6,314 pins); top 117.2 ps (75 of 6,308 pins) | `bank_route_third`, 42baa6f; `top_route_second` |
+| top setup and hold after routing | no negative slack at SS, TT, FF | setup -226.6 ps at SS; hold -58.6 ps at SS; flat -226.6 ps and -48.4 ps | `top_route_second`; `make_signoff_first` |
+| port register skew | 58.8 ps from the mean | bank 65.9 ps; top 105.7 ps; flat 722 registers over at SS | `bank_route_third`; `top_route_second`; `make_signoff_first` |
+| whole sign-off | SIGNOFF PASS at both levels | bank SIGNOFF OPEN; top SIGNOFF FAIL | `bank_route_third`, 42baa6f, and `make_signoff_first`; `top_route_second` |
 
 The top is over its planned size. Its eight 128-bit lane rotates (store data at
 E2, load data at E7) and the exact pseudo-LRU, which takes four hit updates a
@@ -144,7 +152,7 @@ Other targets:
 | `make route-bank`, `make views-bank` | the bank's scan stitching, clock tree, routing, fill and GDS, then its abstract and one timing view a corner |
 | `make route-top` | the top's scan stitching, clock trees, routing, fill and GDS with the bank's GDS |
 | `make repair-bank` | repair of slew, hold and setup on the routed bank, outside the chain to GDS (`runs/bank_route_second.rst`) |
-| `make signoff` | both levels from synthesis to GDS, a whole sign-off run of each (the bank's beside the top's build) and the own checks |
+| `make signoff` | both levels from synthesis to GDS, a whole sign-off run of each (the bank's beside the top's build, the top's after it) and every own check |
 | `make model` | the Murphi models (outside CI) and the reference model's self-test |
 | `make xcheck` | the four-state Icarus simulation: no control output unknown after reset |
 | `make own-checks` | flat timing, scan shift and the targets that sign-off does not measure, on the routed levels (`doc/checks.rst`) |
