@@ -147,8 +147,17 @@ and record are open, each with a pending row that names this run.
   ``u_miss.u_refill.receive_data[35]``, has its port delay referred to a
   register clocked at 307 ps while the capturing register is clocked at
   433 ps, behind a clock-gate copy and a leaf buffer that takes 80 ps.
-  The flow's own report on its extraction read -4.2 ps of hold at FF; the
-  difference was not traced.
+  The flow's own report on its extraction read -4.2 ps of hold at FF. The
+  cause was traced in a scratch OpenROAD session on this build: the flow
+  reads the constraints before the parasitics, so ``at_mean_arrival``
+  picked ``u_miss.u_refill.held_data[0]`` as the ports' reference, a
+  register near the mean without wires but 61 ps (slow) and 55 ps (fast)
+  after it with them. Read after the parasitics, it picks
+  ``u_return.e5_offset[6]``, as sign-off does (572.7 and 332.5 ps against
+  means of 567.0 and 332.5 ps). Every input port thus launched about 55 ps
+  late in the flow's hold repair and reports, which hid these misses. The
+  flow's stages should read the constraints again once the parasitics are
+  in; that change is not made yet.
 * Clocks: port skew 105.7 ps at SS against 58.8 ps (102 of 1,621 port
   registers; 88.9 ps at TT, 77.6 ps at FF), clock-pin slew 117.2 ps at TT
   against 60 ps on 75 of 6,308 pins; insertion 567.0 ps and skew 171.5 ps
