@@ -168,8 +168,10 @@ and record are open, each with a pending row that names this run.
   between the bank rows (x 200 to 400 um, y 100 to 200 um), and 611 shorts;
   LVS found 286 shorts, VDD to VSS among them; the deck found 477 markers in
   10 rules in 335 of 1,674 windows.
-* IR: static drop 3.96% on VDD and 3.46% on VSS against 2.0%, worst at the
-  copyback line buffer's mask SRAMs at the west edge.
+* IR: static drop 3.96% on VDD and 3.46% on VSS against 2.0%. In the run's
+  voltage map only the copyback line buffer's two mask SRAMs at the west
+  (x 56 um) drop over 0.8%; each is 6.1 um wide, and the 5.4 um pitch of
+  the M5 straps gives its M4 supply pins one or two straps of each net.
 * Levels: the check found no run of the bank's own, since both runs had
   started together and the bank's folder was empty. A later
   ``signoff run --only levels`` (own ``--out``) read the bank's finished run
