@@ -126,3 +126,34 @@ this bank. The clock-tree database came from a scratch run of
 setup repair at the tree learned to leave ``scan_en`` and ``test_mode``
 out; the bank times neither input in its functional mode, so its stages
 were marked current without a run.
+
+Trial of the repair after routing
+---------------------------------
+
+A later scratch run of ``route_repair.tcl`` (``make repair-bank`` into a
+scratch build folder) on this bank's routed database, on three threads
+beside the two whole runs, gave these figures on the flow's own
+extraction. The detailed route of every net went from 16,564 markers after
+its first iteration to none, and no antenna was left; the run took
+10,807 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - slow setup WNS, TNS
+     - fast hold WNS, TNS
+   * - routed, before repair
+     - -104.8 ps, -24,112 ps
+     - -10.8 ps, -25.2 ps
+   * - after repair and a new route
+     - -98.6 ps, -8,086 ps
+     - -5.2 ps, -5.2 ps
+
+The hold repair inserted 56 buffers but could not mend the worst endpoint,
+a data SRAM's ``wd_in[72]``; the setup repair resized 415 cells. The run
+stopped on its last report line, because its script was edited while it
+ran, so the repaired database was not written and no sign-off run read it.
+These figures also predate the change that reads the constraints after the
+parasitics. The trial ran on three threads, not the eight that the
+committed setting gives, so a run at eight may differ.

@@ -156,8 +156,13 @@ and record are open, each with a pending row that names this run.
   ``u_return.e5_offset[6]``, as sign-off does (572.7 and 332.5 ps against
   means of 567.0 and 332.5 ps). Every input port thus launched about 55 ps
   late in the flow's hold repair and reports, which hid these misses. The
-  flow's stages should read the constraints again once the parasitics are
-  in; that change is not made yet.
+  stage scripts now read the constraints after the parasitics (the clock
+  tree's reports, global route, finish, the repair after routing and the
+  bank's views), a change made after this build and not yet run through a
+  whole one. A scratch global route of this top's clock-tree database with
+  the change saw hold of -66.0 ps (slow) and -67.6 ps (fast) on the global
+  routes before its repair, where this build's saw -41.8 and -56.7 ps, and
+  1,041 endpoints to repair instead of 515.
 * Clocks: port skew 105.7 ps at SS against 58.8 ps (102 of 1,621 port
   registers; 88.9 ps at TT, 77.6 ps at FF), clock-pin slew 117.2 ps at TT
   against 60 ps on 75 of 6,308 pins; insertion 567.0 ps and skew 171.5 ps

@@ -389,9 +389,12 @@ puts "Hung [dict size $macro_clocks] macros on the tree above the clock gates"
 
 
 # Read the constraints again on the built tree
-# The port budgets now count from the registers' mean clock arrival.
-read_constraints $::env(SDC)
+# The port budgets now count from the registers' mean clock arrival, which
+# is measured with the wires' parasitics, so these are estimated first. The
+# tree's steps above have estimated them already, so this order changes
+# nothing here; the later stages read their constraints without any before.
 estimate_parasitics -placement
+read_constraints $::env(SDC)
 
 puts "Before repair:\n[slack_summary]"
 
@@ -439,8 +442,8 @@ detailed_placement -max_displacement $legalize_reach
 check_placement -verbose
 
 # Report timing in functional mode at both corners
-read_constraints $::env(SDC)
 estimate_parasitics -placement
+read_constraints $::env(SDC)
 report_clock_skew -scenes slow > $reports/4_cts_skew.rpt
 report_clock_skew -scenes fast >> $reports/4_cts_skew.rpt
 foreach corner {slow fast} {

@@ -57,7 +57,6 @@ foreach inst [$block getInsts] {
 # Read the slow and fast corners' timing views
 read_corner_views
 set ::clock_tree_built 1
-read_constraints $::env(SDC)
 
 # Extract the routed wires for each corner
 # The kit has one set of extraction rules, so both corners read one SPEF.
@@ -67,6 +66,10 @@ write_spef $build/6_final.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build/6_final.spef
 }
+
+# Read the constraints on the extracted wires
+# The port budgets measure the registers' clock arrival with the wires.
+read_constraints $::env(SDC)
 
 # Report timing in functional mode at both corners
 foreach corner {slow fast} {

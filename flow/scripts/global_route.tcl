@@ -27,6 +27,7 @@ if {[info exists route_adjustment]} {
 global_route -congestion_iterations $route_rounds -verbose \
     -congestion_report_file $reports/5_1_congestion.rpt
 estimate_parasitics -global_routing
+read_constraints $::env(SDC)
 puts "On the global routes:\n[slack_summary]"
 
 # Repair slew and hold on the routed wires
@@ -49,8 +50,10 @@ repair_antennas -iterations $antenna_rounds
 check_antennas -report_file $reports/5_1_antennas.rpt
 
 # Report timing in functional mode at both corners
-read_constraints $::env(SDC)
+# The constraints follow the parasitics, since the port budgets measure the
+# registers' clock arrival with the wires.
 estimate_parasitics -global_routing
+read_constraints $::env(SDC)
 set summary [open $reports/5_1_grt_summary.txt w]
 puts $summary [slack_summary]
 close $summary

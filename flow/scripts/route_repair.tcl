@@ -27,6 +27,7 @@ write_spef $build/5_route.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build/5_route.spef
 }
+read_constraints $::env(SDC)
 puts "Routed, before repair:\n[slack_summary]"
 report_check_types -max_slew -max_capacitance -violators > $reports/5_3_electrical_before.rpt
 
@@ -73,6 +74,7 @@ write_spef $build/5_3_repair.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build/5_3_repair.spef
 }
+read_constraints $::env(SDC)
 set summary [open $reports/5_3_repair_summary.txt w]
 puts $summary [slack_summary]
 close $summary

@@ -49,9 +49,10 @@ puts $copy {set_input_delay {*}$core_clock -min 0 [get_ports {scan_en test_mode}
 close $source
 close $copy
 set ::clock_tree_built 1
-read_constraints $views/$::env(DESIGN).views.sdc
 
-# Read the routed wires' parasitics and write the model
+# Read the routed wires' parasitics, then the constraints, and write the model
+# The port budgets measure the registers' clock arrival with the wires.
 read_spef $build/6_final.spef
+read_constraints $views/$::env(DESIGN).views.sdc
 write_timing_model -library_name $::env(DESIGN)_6_final_$view $build/6_final_$view.lib
 puts "Wrote $build/6_final_$view.lib"
