@@ -57,6 +57,12 @@ trees, routing, fill and GDS, and each through a whole sign-off run.
   (4.85%). It has not yet run from an empty build folder in one invocation;
   each stage has been built from empty by the same make targets.
 
+After these runs the stage scripts were changed to read the constraints
+after the parasitics, since the flow had referred the top's input ports to
+a register 55 ps after the mean clock arrival and so did not see their hold
+misses (`runs/top_route_second.rst`). Both levels' recorded builds predate
+that change, and no whole build has run with it yet.
+
 Open items stand in `signoff/pending`. Not done yet: a converged detailed
 route of the top and the hold, port skew, slew and IR-drop work that its
 whole run asks for; the bank's clock-pin slew on 9 pins and its setup on the
