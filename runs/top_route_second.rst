@@ -162,7 +162,16 @@ and record are open, each with a pending row that names this run.
   whole one. A scratch global route of this top's clock-tree database with
   the change saw hold of -66.0 ps (slow) and -67.6 ps (fast) on the global
   routes before its repair, where this build's saw -41.8 and -56.7 ps, and
-  1,041 endpoints to repair instead of 515.
+  1,041 endpoints to repair instead of 515. With ``scan_en`` free, as the
+  stage leaves it for the shift paths, the repair spent its 2,511 s stage
+  mostly on ``scan_en`` to the refill receive registers' scan enables and
+  stopped with 51 hold buffers on ``u_bank3/scan_en`` at -47.3 ps (RSZ-0064),
+  a path that sign-off never times, since both modes hold ``scan_en``
+  constant. Its functional report after the repair read hold -22.9 ps
+  (slow) and -13.8 ps (fast), TNS -38.8 and -58.6 ps, with setup
+  unchanged at -216.8 ps. Leaving the paths from ``scan_en`` and
+  ``test_mode`` out of the hold repair, as the tree's setup repair already
+  does, is the next change to try.
 * Clocks: port skew 105.7 ps at SS against 58.8 ps (102 of 1,621 port
   registers; 88.9 ps at TT, 77.6 ps at FF), clock-pin slew 117.2 ps at TT
   against 60 ps on 75 of 6,308 pins; insertion 567.0 ps and skew 171.5 ps
