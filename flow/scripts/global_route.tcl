@@ -34,10 +34,16 @@ puts "On the global routes:\n[slack_summary]"
 # Setup stays as the tree's repair left it. On these routes it reads worse
 # than after extraction, and its repair here ran ten minutes without gain
 # on paths that fail by structure. The shift paths stay in the hold repair
-# as at the clock tree.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# as at the clock tree, but paths that start at scan_en or test_mode do
+# not: both modes hold those inputs constant, so sign-off never times them,
+# and with the port budgets measured on the wires the repair stalled on
+# scan_en into a bank (-47.3 ps) with 51 buffers placed.
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
 repair_design
+set_false_path -hold -from $test_ports
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+unset_path_exceptions -hold -from $test_ports
 
 # Legalize and route the changed nets again
 global_route -start_incremental
