@@ -60,8 +60,10 @@ trees, routing, fill and GDS, and each through a whole sign-off run.
 After these runs the stage scripts were changed to read the constraints
 after the parasitics, since the flow had referred the top's input ports to
 a register 55 ps after the mean clock arrival and so did not see their hold
-misses (`runs/top_route_second.rst`). Both levels' recorded builds predate
-that change, and no whole build has run with it yet.
+misses (`runs/top_route_second.rst`), and the global route's hold repair
+was changed to leave out the paths from `scan_en` and `test_mode`, which
+both modes hold constant. Both levels' recorded builds predate these
+changes, and no whole build has run with them yet.
 
 Open items stand in `signoff/pending`. Not done yet: a converged detailed
 route of the top and the hold, port skew, slew and IR-drop work that its
