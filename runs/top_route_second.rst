@@ -169,9 +169,17 @@ and record are open, each with a pending row that names this run.
   a path that sign-off never times, since both modes hold ``scan_en``
   constant. Its functional report after the repair read hold -22.9 ps
   (slow) and -13.8 ps (fast), TNS -38.8 and -58.6 ps, with setup
-  unchanged at -216.8 ps. Leaving the paths from ``scan_en`` and
-  ``test_mode`` out of the hold repair, as the tree's setup repair already
-  does, is the next change to try.
+  unchanged at -216.8 ps. A second scratch global route with the paths
+  from ``scan_en`` and ``test_mode`` left out of the hold repair (now
+  committed) found 1,009 endpoints, inserted 1,333 hold buffers and ended
+  at +8.0 ps on its own view, the shift paths' scan inputs the last to
+  mend; its functional report after legalization and the incremental
+  route read the same figures as the first, hold -22.9 ps (slow) and
+  -13.8 ps (fast), worst ``slot_wdata`` into ``u_request.e1_wdata``, with
+  setup -216.8 ps. The report reads the constraints again, which picks the
+  ports' reference register anew on the changed wires; whether that
+  accounts for the gap between the repair's view and the report was not
+  checked.
 * Clocks: port skew 105.7 ps at SS against 58.8 ps (102 of 1,621 port
   registers; 88.9 ps at TT, 77.6 ps at FF), clock-pin slew 117.2 ps at TT
   against 60 ps on 75 of 6,308 pins; insertion 567.0 ps and skew 171.5 ps
