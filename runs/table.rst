@@ -328,6 +328,40 @@ timing model and are estimates.
      - 0
      - 5,315 router, 477 deck
      - 6,857 (73.5%)
+   * - ``make_signoff_first``, flat timing across the levels
+     - both
+     - GDS, own flat-sta check
+     - -226.6
+     - -174,788
+     - -48.4
+     -
+     - not run
+     -
+   * - ``top_route_second``, scratch global route, constraints after parasitics
+     - kowhai_lsu
+     - global route
+     - -216.8
+     - -146,543
+     - -22.9
+     - 0
+     - not run
+     -
+   * - ``top_route_second``, scratch global route, test inputs out of hold repair
+     - kowhai_lsu
+     - global route
+     - -216.8
+     - -146,543
+     - -22.9
+     - 0
+     - not run
+     -
+
+The two scratch global routes started from the second pass's clock-tree
+database and were not drawn; each global route ended with no overflow
+(27.8% of the derated tracks), and their hold is the functional report's
+after repair, at the slow corner.
+The flat timing row is ``make_signoff_first``'s, at SS for setup and the
+worst corner (FF) for hold.
 
 The routed bank of ``bank_route_third`` is drawn in ``lsu_bank_route.png``
 and the routed top of ``top_route_second`` in ``kowhai_lsu_route.png``. The

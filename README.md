@@ -32,7 +32,7 @@ trees, routing, fill and GDS, and each through a whole sign-off run.
   data SRAMs, output setup -54.5 ps, hold -7.5 ps at FF on two SRAM write
   data inputs, clock-pin slew 69.4 ps at TT on 9 pins, port skew 65.9 ps,
   and slew over 320 ps on the gates' enable and test nets.
-- The top (`runs/top_route_second.rst`, picture `runs/kowhai_lsu_route.png`)
+- The top (`runs/top_route_second.rst`, whole run recorded in commit d6b2f48, picture `runs/kowhai_lsu_route.png`)
   is built on the routed bank's abstract and views and reaches GDS with its
   detailed router stopped after two iterations by the committed setting.
   Its whole sign-off run ends SIGNOFF FAIL, and every miss is on the pending
@@ -47,7 +47,7 @@ trees, routing, fill and GDS, and each through a whole sign-off run.
   bank's own run to pass. Its constrained check failed only on a stale
   pending row, now removed. The first pass's record is
   `runs/top_route_first.rst`.
-- `make signoff` ran to the end once (`runs/make_signoff_first.rst`), on a
+- `make signoff` ran to the end once (`runs/make_signoff_first.rst`, commit d6b2f48), on a
   build folder whose stages were all current, so it rebuilt nothing and ran
   the two whole runs and the flat timing check, which fails; the scan shift
   and target checks, which it then skipped, ran right after it, and
@@ -60,7 +60,7 @@ trees, routing, fill and GDS, and each through a whole sign-off run.
 After these runs the stage scripts were changed to read the constraints
 after the parasitics, since the flow had referred the top's input ports to
 a register 55 ps after the mean clock arrival and so did not see their hold
-misses (`runs/top_route_second.rst`), and the global route's hold repair
+misses (`runs/top_route_second.rst`, commits 032a31d and 161d473), and the global route's hold repair
 was changed to leave out the paths from `scan_en` and `test_mode`, which
 both modes hold constant. Both levels' recorded builds predate these
 changes, and no whole build has run with them yet.
@@ -86,11 +86,14 @@ Closed:
   levels, with the floorplan check;
 - the four-state reset check (`make xcheck`) and the project's flat timing,
   scan shift and target scripts, each shown failing on a bad input; the scan
-  shift passes through the routed bank's four chains;
+  shift passes through the routed bank's four chains and all 21 chains of
+  the routed top (`make_signoff_first`, d6b2f48);
 - rev B's two changes as patches in `eco/revb/`, with their cell estimate.
 
 Open:
 
+- both levels' sign-off misses, each a row in `signoff/pending` (the bank's
+  run is OPEN, the top's FAIL; see Status);
 - the top is over its planned size (see below);
 - the miss tracker has four entries, not the eight of the requirements,
   because a bank holds one waiting miss, so a service never has more than
@@ -114,18 +117,18 @@ that holds that record.
 | mutants | 85% of 30, 70% of 20 in control | bank 30/30 and 17/20, top 30/30 and 19/20 | `mutants` (CI on 054976c) |
 | cells a bank | about 22,000 | 21,920 synthesized (24 entries) | `bank_depth24`, 7dba377 |
 | cells at the top | about 18,000 | 41,264 synthesized | `top_placement_depth24` runs 3 and 4, 4f110b7 |
-| SLVT share | at most 35% a level | bank 10.8%, top 15.9% (synthesis); bank 9.0%, top 9.3% (routed) | `bank_depth24`, `top_placement_depth24`; `make_signoff_first` |
-| partition utilization | 48% | 45.8% placed, 48.1% routed (over) | `bank_route_third`, 42baa6f; `make_signoff_first` |
+| SLVT share | at most 35% a level | bank 10.8%, top 15.9% (synthesis); bank 9.0%, top 9.3% (routed) | `bank_depth24`, `top_placement_depth24`; `make_signoff_first`, d6b2f48 |
+| partition utilization | 48% | 45.8% placed, 48.1% routed (over) | `bank_route_third`, 42baa6f; `make_signoff_first`, d6b2f48 |
 | channels between partitions | at most 8 um | 4.32 um | `scripts/check_floorplan.py` on the top |
 | global-route overflow | none | bank 0, top 0 at placement | `bank_depth24`; `top_placement_depth24` run 4 and `top_route_guard`, 4f110b7 |
 | rev B cells per ECO | at most 1% of the level | bank 80 of 219, top 344 of 412 (estimate; module counts from 1c0eb7b, limits from the current levels) | `revb_estimate` |
-| static IR drop | 1.0% bank, 2.0% top, 3% across the levels | bank 0.89%; top 3.96%; 4.85% across the levels | `bank_route_third`, 42baa6f; `top_route_second`, `make_signoff_first` |
-| routing layers | M1 to M6 bank, M1 to M7 top | bank routed on M2 to M6, no router marker; top routed on M2 to M7 with 5,315 router markers left | `bank_route_third`, 42baa6f; `top_route_second` |
+| static IR drop | 1.0% bank, 2.0% top, 3% across the levels | bank 0.89%; top 3.96%; 4.85% across the levels | `bank_route_third`, 42baa6f; `top_route_second` and `make_signoff_first`, d6b2f48 |
+| routing layers | M1 to M6 bank, M1 to M7 top | bank routed on M2 to M6, no router marker; top routed on M2 to M7 with 5,315 router markers left | `bank_route_third`, 42baa6f; `top_route_second`, d6b2f48 |
 | bank setup and hold after routing | no negative slack at SS, TT, FF | setup -108.4 ps at SS, output setup -54.5 ps; hold -7.5 ps (FF) | `bank_route_third`, 42baa6f |
-| clock-pin slew at TT | at most 60 ps | bank 69.4 ps (9 of 6,314 pins); top 117.2 ps (75 of 6,308 pins) | `bank_route_third`, 42baa6f; `top_route_second` |
-| top setup and hold after routing | no negative slack at SS, TT, FF | setup -226.6 ps at SS; hold -58.6 ps at SS; flat -226.6 ps and -48.4 ps | `top_route_second`; `make_signoff_first` |
-| port register skew | 58.8 ps from the mean | bank 65.9 ps; top 105.7 ps; flat 722 registers over at SS | `bank_route_third`; `top_route_second`; `make_signoff_first` |
-| whole sign-off | SIGNOFF PASS at both levels | bank SIGNOFF OPEN; top SIGNOFF FAIL | `bank_route_third`, 42baa6f, and `make_signoff_first`; `top_route_second` |
+| clock-pin slew at TT | at most 60 ps | bank 69.4 ps (9 of 6,314 pins); top 117.2 ps (75 of 6,308 pins) | `bank_route_third`, 42baa6f; `top_route_second`, d6b2f48 |
+| top setup and hold after routing | no negative slack at SS, TT, FF | setup -226.6 ps at SS; hold -58.6 ps at SS; flat -226.6 ps and -48.4 ps | `top_route_second`, d6b2f48; `make_signoff_first`, d6b2f48 |
+| port register skew | 58.8 ps from the mean | bank 65.9 ps; top 105.7 ps; flat 722 registers over at SS | `bank_route_third`, 42baa6f; `top_route_second`, d6b2f48; `make_signoff_first`, d6b2f48 |
+| whole sign-off | SIGNOFF PASS at both levels | bank SIGNOFF OPEN; top SIGNOFF FAIL | `bank_route_third`, 42baa6f, and `make_signoff_first`, d6b2f48; `top_route_second`, d6b2f48 |
 
 The top is over its planned size. Its eight 128-bit lane rotates (store data at
 E2, load data at E7) and the exact pseudo-LRU, which takes four hit updates a
