@@ -15,7 +15,8 @@ register ring on its own clock.
 
 The documents are in `doc/`: the plan (`plan.rst`), the interface
 (`interface.rst`), the port budgets (`budgets.rst`), the protocol models
-(`models.rst`) and the review table (`design_review.rst`).
+(`models.rst`), the review table (`design_review.rst`) and the integration
+notes for the SoC (`integration.rst`).
 
 ## Status
 
