@@ -657,9 +657,10 @@ both revisions. What differs is when ``freeze`` is high.
      - what you see at the ports
    * - forced store-buffer drains two entries before full
      - ``lsu_bank``
-     - ``freeze`` rises for a forced drain when a bank's count reaches two
-       below ``STORE_BUFFER_DEPTH`` rather than at the depth, so
-       store-heavy code sees more frozen cycles. The smallest working depth
+     - ``freeze`` rises for a forced drain when a bank's entries plus its
+       pending store passes would exceed ``STORE_BUFFER_DEPTH`` - 2 rather
+       than ``STORE_BUFFER_DEPTH``, so store-heavy code sees more frozen
+       cycles. The smallest working depth
        rises from five to seven, within the built depth of 24.
    * - a shared load pass in a cluster
      - ``kowhai_lsu``
