@@ -200,18 +200,19 @@ class Timing:
 
     # Run extra passes, then forced drains, until every bank is done
     def frozen_cycles(self):
-        cycles = 0
+        extra_cycles = max([len(passes) - 1 for passes in self.passes] + [0])
+        pass_cycles = 0
+        drain_cycles = 0
         while True:
             self.serve_misses()
             extra = [self.current[b] < len(self.passes[b]) - 1 for b in range(BANKS)]
             forced = [self.forced(b) for b in range(BANKS)]
             if not any(extra) and not any(forced):
-                return cycles
-            cycles += 1
+                break
             if any(extra):
-                self.stats["extra_pass_cycles"] += 1
+                pass_cycles += 1
             else:
-                self.stats["forced_drain_cycles"] += 1
+                drain_cycles += 1
 
             # Each bank finishes a side pass and reads the next, or drains
             for bank in range(BANKS):
@@ -228,6 +229,13 @@ class Timing:
                 else:
                     self.drain(bank)
 
+        # Charge the step its passes less one, as the cost model does, even where a side pass
+        # finished in the first cycle of a miss service has saved the block that cycle
+        assert pass_cycles <= extra_cycles
+        self.stats["extra_pass_cycles"] += extra_cycles
+        self.stats["forced_drain_cycles"] += drain_cycles
+        return extra_cycles + drain_cycles
+
     # Miss service
 
     def serve_misses(self):
@@ -236,6 +244,7 @@ class Timing:
 
     def miss_event(self):
         occupancy = max(self.entries)
+        first_cycle = [bank for bank in range(BANKS) if self.held[bank] is not None]
 
         # Banks without a waiting miss finish the side pass on their outputs
         for bank in range(BANKS):
@@ -246,37 +255,40 @@ class Timing:
                     self.finish(bank, self.passes[bank][k])
         taken = [bank for bank in range(BANKS) if self.held[bank] is not None]
 
-        # Entry 0 is the lowest bank's waiting load miss, then the other waiting lines
+        # Entry 0 is the lowest bank's load waiting in the first frozen cycle, then the other
+        # waiting lines; a side pass that missed in that cycle was not waiting in it
         reports = []
         waiting = [(bank, self.held[bank]) for bank in taken]
-        loads = [item for item in waiting if self.fetches(item[1], probed=False)]
+        loads = [item for item in waiting if item[0] in first_cycle and not item[1].store]
         if loads:
             waiting.remove(loads[0])
             waiting.insert(0, loads[0])
         for bank, p in waiting:
-            reports.append((p, False))
+            reports.append((p, False, bank in first_cycle))
 
         # Probe the unfinished passes of the bundle in E4, one step at a time
         for step in range(WAYS):
             for bank in range(BANKS):
                 index = self.current[bank] + step
                 if index < len(self.passes[bank]):
-                    reports.append((self.passes[bank][index], True))
+                    reports.append((self.passes[bank][index], True, False))
 
         # Merge the reports into at most eight entries
         entries = []
-        for p, probed in reports:
+        for p, probed, first in reports:
             fetch = self.fetches(p, probed)
             keep = probed and self.hits_on_tags(p)
+            early = first and not p.store
             match = [entry for entry in entries if entry["line"] == p.line]
             if match:
                 if fetch:
                     match[0]["fetch"] = True
                     match[0]["keep"] = False
+                match[0]["early"] = match[0]["early"] or early
                 continue
             if len(entries) == TRACKER_ENTRIES:
                 continue
-            entries.append(dict(line=p.line, fetch=fetch, keep=keep, late=probed or not fetch,
+            entries.append(dict(line=p.line, fetch=fetch, keep=keep, early=early,
                                 way=self.lookup(Pass(False, p.line << 2, 0))))
 
         # Flush, then choose victims in entry order and install
@@ -285,13 +297,12 @@ class Timing:
         allocated = 0
         self.evictions = 0
         late_read = False
-        early_read = bool(entries) and entries[0]["fetch"] and not entries[0]["late"]
         for number, entry in enumerate(entries):
             if entry["keep"]:
                 continue
             if entry["fetch"]:
                 fetched += 1
-                late_read = late_read or entry["late"]
+                late_read = late_read or not entry["early"]
             else:
                 allocated += 1
             if not self.place(number, entry, entries):
@@ -299,8 +310,10 @@ class Timing:
 
         self.stats["miss_events"] += 1
         self.stats["lines_fetched"] += fetched
+
+        # Choose F from the waiting passes and the lines read
         if fetched:
-            if not early_read:
+            if all(p.store for _, p in waiting):
                 overhead = LATE_OVERHEAD
             elif late_read:
                 overhead = PROBE_OVERHEAD
