@@ -2,13 +2,14 @@
 
 BUILD := ../build/model
 RUMUR := rumur
+THREADS ?= 0
 CC := cc
 CFLAGS := -O2 -mcx16
 MODELS := lsu_messages lsu_pipeline
 
 .PHONY: all selftest clean $(MODELS)
 
-all: $(MODELS)
+all: selftest $(MODELS)
 
 # Keep the verdict, the covers and every hundredth progress line
 $(MODELS): %: $(BUILD)/%
@@ -21,14 +22,16 @@ $(MODELS): %: $(BUILD)/%
 
 $(BUILD)/%: murphi/%.m | $(BUILD)
 	@command -v $(RUMUR) > /dev/null || { echo "rumur not found: apt-get install -y rumur"; exit 1; }
-	$(RUMUR) --quiet --deadlock-detection stuck --output $@.c $<
+	$(RUMUR) --quiet --threads $(THREADS) --deadlock-detection stuck --output $@.c $<
 	$(CC) $(CFLAGS) -o $@ $@.c -lpthread
 
 $(BUILD):
 	mkdir -p $@
 
+# Check the reference cases, then that a wrong count is caught
 selftest:
 	python3 lsu_ref.py --selftest
+	python3 lsu_ref.py --selftest --bad
 
 clean:
 	rm -rf $(BUILD)

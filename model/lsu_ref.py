@@ -23,6 +23,7 @@ TRACKER_ENTRIES = 8
 BEATS_PER_LINE = 4
 STORE_BUFFER_DEPTH = 24
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases" / "reference"
+BAD_CASES = CASES.parent / "reference_bad"
 
 
 class Request:
@@ -453,12 +454,13 @@ def check_case(path):
     return failures, stats
 
 
-def selftest(directory):
+# A bad case must run and miss at least one of its expectations
+def selftest(directory, bad=False):
     paths = sorted(directory.glob("*.json"))
     if not paths:
         print("FAIL: no cases in %s" % directory)
         return 1
-    failed = 0
+    wrong = 0
     for path in paths:
         print("case %s: running" % path.stem, flush=True)
         failures, stats = check_case(path)
@@ -466,25 +468,36 @@ def selftest(directory):
               % (stats["frozen"], stats["cycles"], stats["miss_events"], stats["lines_fetched"]))
         for failure in failures:
             print("  " + failure)
-        print("  %s" % ("FAIL" if failures else "PASS"))
-        failed += bool(failures)
-    print("%s: %d of %d cases passed" % ("FAIL" if failed else "PASS", len(paths) - failed, len(paths)))
-    return 1 if failed else 0
+        if bad:
+            print("  %s" % ("rejected" if failures else "FAIL: accepted"))
+        else:
+            print("  %s" % ("FAIL" if failures else "PASS"))
+        wrong += bool(failures) != bad
+    verdict = "FAIL" if wrong else "PASS"
+    if bad:
+        print("%s: %d of %d bad cases rejected" % (verdict, len(paths) - wrong, len(paths)))
+    else:
+        print("%s: %d of %d cases passed" % (verdict, len(paths) - wrong, len(paths)))
+    return 1 if wrong else 0
 
 
 def main():
     parser = argparse.ArgumentParser(description="Kowhai-LSU reference model")
-    parser.add_argument("--selftest", action="store_true", help="check the cases in tests/cases")
+    parser.add_argument("--selftest", action="store_true", help="check the cases in tests/cases/reference")
+    parser.add_argument("--bad", action="store_true",
+                        help="with --selftest, check that every case in tests/cases/reference_bad fails")
     parser.add_argument("case", nargs="*", type=Path, help="case files to run")
     args = parser.parse_args()
     if args.selftest:
-        return selftest(CASES)
+        return selftest(BAD_CASES, bad=True) if args.bad else selftest(CASES)
+    failed = 0
     for path in args.case:
         failures, stats = check_case(path)
         print(path.stem, json.dumps(stats, sort_keys=True))
         for failure in failures:
             print("  " + failure)
-    return 0
+        failed += bool(failures)
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
