@@ -12,16 +12,18 @@ Running the models
 
 The checker is Rumur (Debian package ``rumur``). It turns each model into a
 C verifier, which is compiled with ``cc -O2 -mcx16`` and run with one thread
-a core. To check both models::
+a core, or with ``THREADS`` threads when you set it. To run the reference
+model's self-test and then check both models::
 
-    make -C model
+    make model
 
 The generated C, the verifiers and their logs go to ``build/model/``. Each
 run prints its progress, the cases it reached (``cover``) and ``No error
 found``; the make target fails on any error and prints the trace in the log.
-The reference model checks itself against its cases with::
-
-    python3 model/lsu_ref.py --selftest
+The self-test alone is ``make -C model selftest``. It must pass every case in
+``tests/cases/reference/``, and it must then see every case in
+``tests/cases/reference_bad/`` fail. Each of those is a reference case with
+one count changed, so a self-test that accepts a wrong figure fails too.
 
 Message model
 -------------
@@ -231,13 +233,34 @@ as the interface's "Throughput cost model" gives them. Tags keep the fetched bit
 bytes written since the install and the tree pseudo-LRU state. Hits in one
 cycle update the pseudo-LRU state in bank order.
 
-The cases in ``tests/cases/reference/`` were worked by hand from the
-interface specification of the four-entry tracker, and nine of the fourteen
-still hold that tracker's frozen-cycle and miss-event counts, so the model's
-self-test fails on them until they are worked again for the eight-entry
-tracker: the in-bundle rules, overlapping stores of one
-bundle, a bank conflict, a write-allocate with a partial refill, forced
-drains with a buffer of 8, a window across a line and a disabled lane, and
-the findings above. A case file gives the bundles, the memory fill
-(``address``: each byte is its address modulo 256), the latency and the
-expected loads and counts.
+Each step is charged its passes less one, as the cost model says, even where
+a bank without a waiting miss finishes a side pass in the first frozen cycle
+of a miss service. The block saves that cycle, so it can run one cycle under
+the model's figure there. ``F`` is 5 only when every line read is the line of
+a load that waited in the first frozen cycle. A side pass that misses in
+that cycle is read later and gives 9.
+
+The cases in ``tests/cases/reference/`` are worked by hand from the interface
+specification of the eight-entry tracker, and not from the model's output.
+They cover the in-bundle rules, overlapping stores of one bundle, a bank
+conflict, forced drains with a buffer of 8, a window across a line and a
+disabled lane, a write-allocate only event and the partial refill of its
+line, the choice of ``F``, side passes finished or missed in the first frozen
+cycle of a service, and the findings above. A case file gives the bundles,
+the memory fill (``address``: each byte is its address modulo 256), the
+store-buffer depth where it is not 24, the latency and the expected loads and
+counts. ``miss_events`` counts every miss service, write-allocate only ones
+included.
+
+Because one service now takes every line of the bundle in E4, some cases no
+longer reach what they were written for. ``copyback_order`` and
+``copyback_twice`` copy their line back once, so they reach an allocation
+that waits for the line's write response, but not two copybacks of one line
+outstanding. ``miss_then_younger_store`` no longer holds a missed load with a
+younger store on its bank's outputs, because the probe fetches the load's
+line in the store's service. Note also that ``bank_conflict`` reads four lines
+with ``L`` of 30, below the cost model's condition of
+``STORE_BUFFER_DEPTH + 8``, and that the copyback cases allocate a line that
+can still be in the copyback buffer. The model applies the formula there all
+the same. ``bank_conflict`` has no stores to flush, and the copyback cases
+check no frozen cycles.
