@@ -129,7 +129,8 @@ deadlock properties are checked as safety properties, because Rumur's
 Results
 -------
 
-Both models pass. The figures are from a 15-thread machine.
+Both models pass. The times are with four threads (``make model
+THREADS=4``).
 
 .. list-table::
    :header-rows: 1
@@ -141,11 +142,11 @@ Both models pass. The figures are from a 15-thread machine.
    * - ``lsu_messages``
      - 5,251,809
      - 19,699,019
-     - 80 s (liveness included)
+     - 124 s (liveness included)
    * - ``lsu_pipeline``
-     - 13,692,597
-     - 48,809,784
-     - 79 s
+     - 13,734,549
+     - 49,199,748
+     - 276 s
 
 Every ``cover`` is reached, among them two lines in one miss service, two
 copybacks outstanding, a read and a write-allocate waiting for a copyback, a
