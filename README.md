@@ -107,8 +107,10 @@ Closed:
 
 - the specification (the interface and the design plan) and the review table
   (DR-1 to DR-13, and three further cases that the plan already handled);
-- the two Murphi models (`make model`) and the Python reference model, whose
-  findings are in the plan and are bench cases;
+- the two Murphi models and the Python reference model, whose findings are
+  in the plan and are bench cases; `make model` runs the reference model's
+  seventeen cases of the eight-entry tracker and one bad case that must be
+  rejected, then both Murphi models (outside CI);
 - the RTL of both levels and the self-checking testbench, whose twelve runs
   pass at both levels under `signoff run --only lock,design,bench`, and on
   the bank's synthesized and routed netlists from every start;
@@ -134,9 +136,6 @@ Open:
   budgets) and DR-24 (the store buffer depth has no functional reason);
 - mutant survivors 95, 96, 100 and 108 of the bank and 14, 19, 90, 91, 102
   and 106 of the top, which need better bench cases;
-- nine cases of the reference model's self-test (`tests/cases/reference`)
-  still hold the figures of the four-entry tracker; `make model` runs them
-  outside CI.
 - the clock-tree targets of the plan (bank skew 98.5 ps against 60 ps, top
   171.5 ps against 100 ps), a converged detailed route of the top, and
   `make signoff` from an empty build folder within about five and a half
