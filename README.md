@@ -142,7 +142,8 @@ Open:
   hours;
 - rev B at the top beyond its proved patch, whole sign-off runs of both
   rev B levels, `make signoff` with the ECO stages, the hand-off views
-  target, `doc/integration.rst` and release 1.0.
+  target and release 1.0; the integration notes stand, but most of their
+  layout figures come from the first freeze's routed levels.
 
 Closed in the second freeze's work: the eight-entry miss tracker, the
 request decode's class at placement (+143.9 ps against +60 ps), the review of
