@@ -78,6 +78,9 @@ include flow/xcheck.mk
 include eco/eco.mk
 BANK_EARLY_INPUT ?= build/lsu_bank/synth.v
 
+# Hand-off views
+include flow/handoff.mk
+
 # Sources, design and bench of each level
 check: check-bank check-top
 check-bank:
