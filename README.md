@@ -218,5 +218,8 @@ Other targets:
 | `make model` | the Murphi models (outside CI) and the reference model's self-test |
 | `make xcheck` | the four-state Icarus simulation: no control output unknown after reset |
 | `make own-checks` | flat timing, scan shift and the targets that sign-off does not measure, on the routed levels (`doc/checks.rst`) |
+| `make handoff` | the hand-off views of both levels and revisions, or of one with `make handoff-lsu_bank`, `handoff-kowhai_lsu`, `handoff-revb-lsu_bank` or `handoff-revb-kowhai_lsu` |
+
+`make handoff` writes each level's views to `build/handoff/NAME/reva` and `revb`: the GDS, the abstract LEF, Liberty models at SS, TT and FF, the netlist of logic cells alone (`NAME.v`, with ties as constant assignments) and with every physical cell and its supplies (`NAME_phys.v`), the SPEF and the SDC of each mode (`NAME.func.sdc`, `NAME.shift.sdc`). The kit has only one set of extraction rules, so each level has one SPEF (`NAME_X.spef`), which is read at every timing corner. The SDC files are written by OpenROAD after it reads the project's constraints on the routed database, so every port budget stands as a plain delay from a named register's clock pin.
 
 `build/` is made by the flow and never committed. Each stage follows the checksums of its source files (stamps in `build/stamps`), not their dates, so a build folder kept from an earlier checkout rebuilds only what the commits since then changed. Run records are in `runs/`.
