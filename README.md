@@ -141,8 +141,8 @@ Open:
   `make signoff` from an empty build folder within about five and a half
   hours;
 - rev B at the top beyond its proved patch, whole sign-off runs of both
-  rev B levels, `make signoff` with the ECO stages, the hand-off views
-  target and release 1.0; the integration notes stand, but most of their
+  rev B levels, `make signoff` with the ECO stages, the hand-off views of
+  the frozen RTL and of rev B (the target stands) and release 1.0; the integration notes stand, but most of their
   layout figures come from the first freeze's routed levels.
 
 Closed in the second freeze's work: the eight-entry miss tracker, the
