@@ -399,6 +399,12 @@ module kowhai_lsu_tb;
     rst_n = 1'b0;
     queue.delete();
     presented = 0;
+
+    // Check the port before the next edge: the reset acts on it at the assertion
+    #(period_ns / 4.0);
+    if (!freeze || axi_arvalid || axi_awvalid || axi_wvalid || axi_rready || axi_bready)
+      fail($sformatf("after the assertion of rst_n and before an edge of clk, freeze %0d, ARVALID %0d, AWVALID %0d, WVALID %0d, RREADY %0d, BREADY %0d",
+                     freeze, axi_arvalid, axi_awvalid, axi_wvalid, axi_rready, axi_bready));
     @(posedge clk);
   endtask
 
@@ -2241,6 +2247,28 @@ module kowhai_lsu_tb;
       fail("store_and_load: expected the load's line with ARID 0, then the probed line with ARID 2 behind the allocated line");
     else
       $display("%s: store_and_load, the load's line read with ARID 0 and the probed line with ARID 2", test_name);
+
+    // The store's report comes from the lower bank in the same probe step as the load's, so
+    // the line must be fetched in this service and not allocated
+    $display("%s: a store in bank 0 and a load in bank 1 of one line, probed behind a miss at E5, F 9", test_name);
+    traffic_mark();
+    events_mark();
+    u_l2.log_clear();
+    service_stretches = 0;
+    push_load(2, line_address(15, 68) + 32'h20);
+    bundle_new();
+    bundle_store(0, line_address(16, 69) + 32'h04, 16'h0FF0, random_data());
+    bundle_load(1, line_address(16, 69) + 32'h10, 16'hFFFF);
+    bundle_push();
+    quiesce();
+    traffic_expect("store_and_load, one line probed from two banks", 2, 0);
+    events_expect("store_and_load, one line probed from two banks", 1);
+    lines.delete();
+    lines.push_back(line_address(15, 68));
+    lines.push_back(line_address(16, 69));
+    arid_expect("store_and_load, one line probed from two banks", lines);
+    stretches_expect("store_and_load, one line probed from two banks", 1, 2);
+    push_line(line_address(16, 69));
     read_back(11, 4, 60, 8);
     service_end("store_and_load");
   endtask
@@ -2527,6 +2555,34 @@ module kowhai_lsu_tb;
              u_ref.sweep_length);
   endtask
 
+  // Reset while a line read, a copyback address and its first beat wait for their ready
+  task automatic reset_with_transfers_waiting();
+    longint start;
+    $display("reset_core: rst_n asserted while ARVALID, AWVALID and WVALID wait for the L2");
+    l2_steady(L2_LATENCY);
+    fill_set_dirty(150, 50);
+
+    // Stall every address and data channel, then miss in the full set
+    u_l2.ar_stall_pct = 100;
+    u_l2.aw_stall_pct = 100;
+    u_l2.w_stall_pct = 100;
+    push_load(1, line_address(54, 150) + 32'h10);
+    start = cycle;
+    while (!(axi_arvalid && axi_awvalid && axi_wvalid) && cycle - start < 400)
+      @(posedge clk);
+    if (!(axi_arvalid && axi_awvalid && axi_wvalid))
+      fail("no line read and copyback waiting at the AXI port to reset in");
+    wait_cycles(3);
+    $display("reset_core: ARVALID %0d, AWVALID %0d, WVALID %0d at cycle %0d, rst_n asserted",
+             axi_arvalid, axi_awvalid, axi_wvalid, cycle);
+    core_reset_assert();
+    l2_steady(L2_LATENCY);
+    wait_cycles(4);
+    first_access_after_reset(55, 151);
+    $display("reset_core: every AXI valid and ready output fell with rst_n, before the next edge");
+    read_back(50, 6, 150, 2);
+  endtask
+
   // Reset at each cycle of a miss service that copies back a dirty victim and refills its way
   task automatic reset_in_each_service_cycle();
     int set;
@@ -2691,6 +2747,7 @@ module kowhai_lsu_tb;
     reg_expect(8'h00, 32'h4B4C_0001, 32'hFFFF_FFFF);
     $display("reset_core: the ring reaches the registers after the reset");
     read_back(0, 2, 0, 8);
+    reset_with_transfers_waiting();
     reset_in_each_service_cycle();
     reset_shortest_pulse();
   endtask
