@@ -2248,27 +2248,43 @@ module kowhai_lsu_tb;
     else
       $display("%s: store_and_load, the load's line read with ARID 0 and the probed line with ARID 2", test_name);
 
-    // The store's report comes from the lower bank in the same probe step as the load's, so
-    // the line must be fetched in this service and not allocated
-    $display("%s: a store in bank 0 and a load in bank 1 of one line, probed behind a miss at E5, F 9", test_name);
-    traffic_mark();
-    events_mark();
-    u_l2.log_clear();
-    service_stretches = 0;
-    push_load(2, line_address(15, 68) + 32'h20);
-    bundle_new();
-    bundle_store(0, line_address(16, 69) + 32'h04, 16'h0FF0, random_data());
-    bundle_load(1, line_address(16, 69) + 32'h10, 16'hFFFF);
-    bundle_push();
-    quiesce();
-    traffic_expect("store_and_load, one line probed from two banks", 2, 0);
-    events_expect("store_and_load, one line probed from two banks", 1);
-    lines.delete();
-    lines.push_back(line_address(15, 68));
-    lines.push_back(line_address(16, 69));
-    arid_expect("store_and_load, one line probed from two banks", lines);
-    stretches_expect("store_and_load, one line probed from two banks", 1, 2);
-    push_line(line_address(16, 69));
+    // A store's report comes from a lower bank in the same probe step as the load of its line,
+    // so both lines must be fetched in this service and not allocated. Three bundles pair
+    // every lower bank with every higher one.
+    for (int pairing = 0; pairing < 3; pairing++) begin
+      string pairs;
+      int which;
+      logic [31:0] probed [2];
+      pairs = (pairing == 0) ? "0 and 1, 2 and 3" : (pairing == 1) ? "0 and 2, 1 and 3" : "0 and 3, 1 and 2";
+      $display("%s: stores and loads of two lines in banks %s, probed behind a miss at E5, F 9", test_name, pairs);
+      traffic_mark();
+      events_mark();
+      u_l2.log_clear();
+      service_stretches = 0;
+      probed[0] = line_address(16, 69 + 3 * pairing);
+      probed[1] = line_address(17, 70 + 3 * pairing);
+      push_load(3, line_address(15, 68 + 3 * pairing) + 32'h30);
+      bundle_new();
+      for (int b = 0; b < 4; b++) begin
+        which = (pairing == 0) ? b / 2 : (pairing == 1) ? b % 2 : int'(b == 1 || b == 2);
+        if ((pairing == 0) ? (b % 2 == 0) : (b < 2))
+          bundle_store(b, probed[which] + 32'(16 * b) + 32'h04, 16'h0FF0, random_data());
+        else
+          bundle_load(b, probed[which] + 32'(16 * b), 16'hFFFF);
+      end
+      bundle_push();
+      quiesce();
+      traffic_expect($sformatf("store_and_load, banks %s probed", pairs), 3, 0);
+      events_expect($sformatf("store_and_load, banks %s probed", pairs), 1);
+      lines.delete();
+      lines.push_back(line_address(15, 68 + 3 * pairing));
+      lines.push_back(probed[0]);
+      lines.push_back(probed[1]);
+      arid_expect($sformatf("store_and_load, banks %s probed", pairs), lines);
+      stretches_expect($sformatf("store_and_load, banks %s probed", pairs), 1, 3);
+      push_line(probed[0]);
+      push_line(probed[1]);
+    end
     read_back(11, 4, 60, 8);
     service_end("store_and_load");
   endtask
