@@ -459,9 +459,10 @@ The model holds when the L2 streams each burst's beats back to back, when
 lines that the event fetches or allocates (``STORE_BUFFER_DEPTH + 8`` for the
 four lines of a bundle without conflicts), when no copyback waits for room,
 when no line of the event is still in the copyback buffer (its read waits for
-the write response), and when no two lines that are present but not fetched,
-in one way, arrive back to back (the second is installed from the refill
-buffer, about five cycles later). A miss event that reads no line
+the write response), and when no line that is present but not fetched
+arrives straight after another line of the same way, whether or not that
+line was fetched (it is installed from the refill buffer, about five cycles
+later). A miss event that reads no line
 (write-allocate only) costs ``7 + max(occupancy, 7) + 2 x (n - 1) + v``
 cycles, with the occupancy the largest store-buffer occupancy at its start and
 ``v`` the number of its lines that evict a valid line. Each further line adds

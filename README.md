@@ -134,8 +134,10 @@ Open:
 - the open review findings DR-16 to DR-18 (freeze fan-out into the store
   buffer, the side flags' path to the top's lane gates, clock terms in the
   budgets) and DR-24 (the store buffer depth has no functional reason);
-- mutant survivors 95, 96, 100 and 108 of the bank and 14, 19, 90, 91, 102
-  and 106 of the top, which need better bench cases;
+- mutant survivors 95, 96, 100 and 108 of the bank and 90, 91, 102 and 106
+  of the top; 14 and 19 are now caught, 91 is seen but has no count in the
+  cost model, and the rest are argued equivalent at the ports
+  (`runs/mutants.rst`);
 - the clock-tree targets of the plan (bank skew 98.5 ps against 60 ps, top
   171.5 ps against 100 ps), a converged detailed route of the top, and
   `make signoff` from an empty build folder within about five and a half
@@ -167,7 +169,7 @@ that holds that record.
 | throughput of the sustained workload | at least 100% of the cost model | 101.6% (L2 latency 40, bundles that miss up to eight lines) | bench `test=workload` on the frozen RTL, 598a339 |
 | bench runs | pass at both levels | 12 of 12 (16 of 16 items at the top, 15 of 15 at the bank) | `signoff --only lock,design,bench,coverage,mutants` on the frozen RTL, 598a339 |
 | coverage | 90% of lines and branches | frozen RTL: bank 100% and 100%, top 99.7% and 98.8% | `signoff --only coverage`, 598a339 |
-| mutants | 85% of 30, 70% of 20 in control | frozen RTL: bank 30/30 and 16/20 (survivors 95, 96, 100, 108), top 28/30 and 16/20 (survivors 14, 19, 90, 91, 102, 106) | `mutants`, 598a339 |
+| mutants | 85% of 30, 70% of 20 in control | frozen RTL: bank 30/30 and 16/20 (survivors 95, 96, 100, 108), top 28/30 and 16/20 (survivors 14, 19, 90, 91, 102, 106); top 30/30 and 16/20 at 8eac7ce (survivors 90, 91, 102, 106) | `mutants`, 598a339 and 8eac7ce |
 | cells a bank | about 22,000 | 22,127 synthesized (21,920 at the first freeze) | `rtl_second_placement`, 9f815a9 |
 | cells at the top | about 18,000 | 46,272 synthesized (41,264 at the first freeze) | `rtl_second_placement`, 9f815a9 |
 | SLVT share | at most 35% a level | bank 10.8%, top 15.9% (synthesis); bank 9.0%, top 9.3% (routed) | `bank_depth24`, `top_placement_depth24`; `make_signoff_first`, d6b2f48 |
