@@ -68,6 +68,12 @@ if {$antennas > 0} {
 }
 puts "Antenna violations after repair: $antennas"
 
+# Write the database before extraction
+# Extraction drops the router's patches from the database, and the bank's
+# first chain with this stage left three M2 items in final.odb that its GDS
+# lacked (sign-off's lvs, gds/wires).
+write_db $build/5_3_repair.odb
+
 # Extract again and report
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/5_3_repair.spef
@@ -80,5 +86,3 @@ puts $summary [slack_summary]
 close $summary
 puts "After repair:\n[slack_summary]"
 report_check_types -max_slew -max_capacitance -violators > $reports/5_3_electrical_after.rpt
-
-write_db $build/5_3_repair.odb
