@@ -27,7 +27,11 @@ pr_settings = $(PD_COMMON) $(call src,$(PD_SCRIPTS)/settings_$(1).tcl $(PD_SCRIP
 GDS_ALLOW_EMPTY ?= fake(ram|regfile)
 
 # Routed database that each level finishes from
-ROUTED_lsu_bank := 5_3_repair
+# The repair after routing stays outside the chain. On the frozen RTL it
+# made the bank's setup WNS worse, -65.9 to -172.9 ps at SS, with a gate
+# copy sized on estimated wires that then drove 241.5 ps into six store
+# buffer entries' gate enables.
+ROUTED_lsu_bank := 5_route
 ROUTED_kowhai_lsu := 5_route
 
 # Stages of a level
@@ -47,9 +51,9 @@ $(PR_BUILD)/$(1)/5_route.odb: $(PR_BUILD)/$(1)/5_1_grt.odb $(call src,$(PD_SCRIP
 
 # Repair on the routed database
 # It repairs slew, hold and setup on the extracted wires and routes every
-# net again. On the bank it took setup TNS from -24.1 to -8.1 ns and hold
-# from -10.8 to -5.2 ps (bank_route_third), so the bank's chain to GDS
-# takes it. The top's would route its 50,000 cells twice, and stays out.
+# net again. On the first freeze's bank it took setup TNS from -24.1 to
+# -8.1 ns and hold from -10.8 to -5.2 ps (bank_route_third), but neither
+# level's chain takes it now (see ROUTED above).
 $(PR_BUILD)/$(1)/5_3_repair.odb: $(PR_BUILD)/$(1)/5_route.odb $(call src,$(PD_SCRIPTS)/route_repair.tcl)
 	$$(call pr_run,$(1),route_repair,5_3_route_repair,NUM_THREADS=$(ROUTE_THREADS_$(1)))
 
