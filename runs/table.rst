@@ -409,6 +409,24 @@ timing model and are estimates.
      - 0
      - not run
      - 7,153 (73.6%)
+   * - ``bank_route_fourth``, frozen RTL
+     - lsu_bank
+     - routed, GDS
+     - -65.9
+     - -8,131
+     - -10.2 (FF)
+     - 0
+     - 0
+     - 5,070 (48.2%)
+   * - ``top_pin_groups``, slot pins mid-edge
+     - kowhai_lsu
+     - placement (on the placed bank)
+     - -69.5
+     - -1,116
+     - +41.6
+     - 311 (estimate)
+     - not run
+     - 7,127 (73.5%)
 
 The two scratch global routes started from the second pass's clock-tree
 database and were not drawn; each global route ended with no overflow

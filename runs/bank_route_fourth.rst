@@ -1,0 +1,73 @@
+Bank, fourth pass: the frozen RTL routed
+========================================
+
+The bank was built from synthesis on the RTL frozen at b7c47b0, with the flow
+of commit 817c136, in an empty stage chain (every stage's sources had
+changed since ``bank_route_third``). It is the first routed bank of the
+frozen RTL: 22,127 synthesized cells with 6,441 flops and 46 clock gates,
+scan-stitched into four chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS, TNS at SS
+     - hold at SS / FF
+     - notes
+   * - placement (ideal clocks)
+     - -1.0 ps, -2.9 ps
+     - +14.0 ps
+     - core 26,267 um2 at 48% projected
+   * - clock tree, before repair
+     - -666.0 ps, -336,278 ps
+     - -67.8 / -45.2 ps
+     - 44 gates cut into 757 more copies (at most 10 registers within 45 um)
+   * - clock tree, after repair
+     - -48.6 ps, -3,510 ps
+     - +21.5 / +4.9 ps
+     - 1,995 hold buffers
+   * - global route, after repair
+     - -98.3 ps, -7,751 ps
+     - +16.6 / +8.0 ps
+     - no overflow, 167 hold buffers
+   * - detailed route (finished database)
+     - -65.9 ps, -8,131 ps
+     - +5.8 / -10.2 ps
+     - 16,379 markers after iteration 0, none after iteration 6 (72 min at
+       8 threads, 17.3 GB)
+   * - repair after routing (not taken)
+     - -172.9 ps, -6,829 ps
+     - +12.7 / -11.3 ps
+     - 136 hold buffers, every net routed again (69 min)
+
+The worst setup class on the routed bank is ``cmd_op`` into the data SRAMs'
+addresses at the west end (-65.9 ps), eight gates and about 200 ps of wire
+and buffers from the pin. The tree clocks the data SRAMs about 60 ps ahead
+of the register nearest the mean at the global route, where the plan asks
+25 ps: the tree's balancing met its target at the clock tree's estimate
+(data SRAM 0 at 287.3 ps against a target of 281.3 ps) and drifted once the
+wires were routed. Hold misses only at the fast corner, on ``fill_data``
+into the SRAMs' write data (-10.2 ps, 4 endpoints).
+
+Repair after routing
+--------------------
+
+The chain to GDS took the repair after routing since ``bank_route_third``.
+Here it made the worst slack worse, from -65.9 to -172.9 ps: its setup
+repair ended at -50.0 ps on its own estimate, but a gate copy that it cloned
+(``clone11684``, an ``AO21x1``) to drive store-buffer entry 6's gate enables
+took 241.5 ps on the routed wires, and the clock-gate check of those
+enables then failed by 172.9 ps with 477.9 ps of slew. The stage also wrote
+its database after extraction, which drops the detailed router's patches,
+and sign-off's first whole run on that database (stopped after its layout
+checks) read 14,145 M2 minimum-area markers, 5,516 corner-spacing markers,
+11,663 ``V1.M2.EN.2`` deck markers and three M2 items of the database
+missing from the GDS. The repair now writes its database before extraction,
+and the chain finishes from the detailed router's database (commit
+b2fbbdd). The repair stage has not been run again with that change.
+
+A make weakness showed on the way: after the finish stage was remade,
+``build/lsu_bank/final.odb`` was not copied in the same invocation, so the
+views of that invocation were written from the stale database and a second
+``make route-bank views-bank`` was needed. The views recorded here come from
+that second invocation.
