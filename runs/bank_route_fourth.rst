@@ -71,3 +71,63 @@ A make weakness showed on the way: after the finish stage was remade,
 views of that invocation were written from the stale database and a second
 ``make route-bank views-bank`` was needed. The views recorded here come from
 that second invocation.
+
+Whole sign-off run
+------------------
+
+``signoff run -j 10 signoff/lsu_bank.toml`` on the finished database, from
+a checkout of commit b2fbbdd's tree with the bench of 8eac7ce, took 30
+minutes and ends::
+
+    SIGNOFF FAIL lsu_bank (not signed off): 22 passed; failed: ir, clocks,
+    goals; open: slack, electrical, record; not applicable: lock, frozen,
+    antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``bank_route_third`` (first freeze)
+     - this run
+   * - slack, setup at SS
+     - -108.4 ps, 859 endpoints, -25.6 ns
+     - -65.3 ps (``cmd_op`` to a data SRAM's address), 438 endpoints, -6.86 ns
+   * - slack, output setup at SS
+     - -54.5 ps, 67 endpoints
+     - -58.2 ps (``current_forward`` to ``res_data``), 49 endpoints
+   * - slack, hold at FF
+     - -7.5 ps, 2 endpoints
+     - -9.7 ps (``fill_data`` to a data SRAM's write data), 7 endpoints
+   * - clocks
+     - port skew 65.9 ps, clock-pin slew 69.4 ps on 9 pins
+     - port skew 40.1 ps (at most 58.8), clock-pin slew 40.3 ps (at most
+       60); the check fails only on its stale pending row, now removed
+   * - electrical
+     - 39 pins over 320 ps at SS
+     - 81 pins at SS, worst 386.6 ps, ``test_mode`` at the store-buffer
+       entries' gate copies' ``SE`` pins
+   * - ir
+     - 0.89%
+     - 1.31% on VDD and 1.17% on VSS (at most 1.0%), at the dirty-bit SRAMs
+   * - goals
+     - not set
+     - die 27,054 um2 against the goal of 27,000 um2
+   * - routing, drc, lvs
+     - pass
+     - pass (no router marker; drc on 60 of 297 windows, as the check draws
+       them)
+
+Every other check passes: size, structure, design, parasitics, corners,
+crossings, rtl, equiv, grid, placement, bench (15 of 15 items), coverage,
+mutants, macros, power (48.3 mW), gatesim, sdc, constrained and exceptions.
+The lock check reads nothing from outside the checkout in this run and
+stands not applicable. The register tree's mean arrival is 277.0 ps at SS
+against the plan's 280 ps, and its skew 66.0 ps against the plan's 60 ps.
+
+A first whole run on the database of the repair after routing was stopped
+once its layout checks had read the missing patches (routing 4 of 17 items,
+drc 2 of 7, lvs 6 of 7); its slack read -173.2 ps.
+
+Not run: the own checks across the levels (flat timing, scan shift, targets),
+which need a routed top of the frozen RTL, and ``--record``, since the run
+is not a sign-off candidate.
