@@ -29,15 +29,30 @@ runs pass at both levels, the service runs of the eight-entry tracker among
 them, with coverage and mutants (bank 100% of lines and branches, top 99.7% and
 98.8%; mutants 30 of 30 and 16 of 20 in control at the bank, 28 of 30 and 16
 of 20 at the top; `signoff --only lock,design,bench,coverage,mutants` on the
-frozen RTL, commit 598a339). The frozen RTL has been synthesized and placed once at
-both levels and has not yet been through clock trees or routing
-(`runs/rtl_second_placement.rst`, commit 9f815a9, pictures
-`runs/lsu_bank_place_frozen2.png` and `runs/kowhai_lsu_place_frozen2.png`): the request decode's
-class holds +143.9 ps at the top's placement, and the slot inputs, which now
-carry the line compares into E1, fail by up to 94.1 ps.
+frozen RTL, commit 598a339; top 30 of 30 with two new bench checks at
+8eac7ce, `runs/mutants.rst`).
 
-The layout figures below therefore still come from the RTL of the first
-freeze (683236e):
+The bank of the frozen RTL is routed and has a whole sign-off run
+(`runs/bank_route_fourth.rst`, commit 1f2b4c9, picture
+`runs/lsu_bank_route_frozen2.png`): SIGNOFF FAIL with 22 checks passing.
+It routes with no marker and passes routing, drc, lvs, bench, coverage,
+mutants, gatesim, equiv and its clock check (port skew 40.1 ps, clock-pin
+slew 40.3 ps). It misses setup by 65.3 ps at SS (`cmd_op` into the west data
+SRAMs' addresses), output setup by 58.2 ps and hold by 9.7 ps at FF, has
+slew over 320 ps on 81 `test_mode` pins of gate copies, a static drop of
+1.31% at the dirty-bit SRAMs against 1.0%, and a die of 27,054 um2 against
+the 27,000 um2 goal at the specification's 48%. The repair after routing
+made its setup worse (-65.9 to -172.9 ps) and lost the router's patches,
+so the chain finishes from the router's database again. The top of the
+frozen RTL has been placed (`runs/rtl_second_placement.rst`, commit 9f815a9,
+pictures `runs/lsu_bank_place_frozen2.png` and
+`runs/kowhai_lsu_place_frozen2.png`), where its slot inputs fail by 94.1 ps
+into the line compares ahead of E1; grouping the slot pins mid-edge cut that
+to 14.0 ps but overflowed the global route, and keeping M2 spare for pin
+access stalled it (`runs/top_pin_groups.rst`), so neither was adopted.
+
+The top's layout figures below still come from the RTL of the first freeze
+(683236e), as do the bank's of `bank_route_third`:
 
 - The bank (`runs/bank_route_third.rst`, commit 42baa6f, picture `runs/lsu_bank_route.png`)
   was rebuilt from synthesis with the slot pin order, clock gates of at most
@@ -126,11 +141,15 @@ Closed:
 
 Open:
 
-- both levels' sign-off misses, each a row in `signoff/pending` (the bank's
-  run is OPEN, the top's FAIL; see Status);
+- both levels' sign-off misses, each a row in `signoff/pending` (the frozen
+  RTL's bank run is FAIL on ir, goals and a stale row, OPEN on slack and
+  electrical; the top's last run, of the first freeze, FAIL; see Status);
 - the top is over its planned size (see below);
-- the frozen RTL's clock trees, routes and whole sign-off runs at both
-  levels, and the two setup classes that its placement already misses;
+- the frozen RTL's top: clock tree, route and whole sign-off run, and the
+  slot inputs' class that its placement misses;
+- the repair after routing, now outside the chain: it must judge its gate
+  copies on routed wires before it can return; and a make weakness, where a
+  remade finish stage did not refresh `final.odb` in the same invocation;
 - the open review findings DR-16 to DR-18 (freeze fan-out into the store
   buffer, the side flags' path to the top's lane gates, clock terms in the
   budgets) and DR-24 (the store buffer depth has no functional reason);
@@ -138,8 +157,8 @@ Open:
   of the top; 14 and 19 are now caught, 91 is seen but has no count in the
   cost model, and the rest are argued equivalent at the ports
   (`runs/mutants.rst`);
-- the clock-tree targets of the plan (bank skew 98.5 ps against 60 ps, top
-  171.5 ps against 100 ps), a converged detailed route of the top, and
+- the clock-tree targets of the plan (bank skew 66.0 ps against 60 ps, top
+  171.5 ps against 100 ps at the first freeze), a converged detailed route of the top, and
   `make signoff` from an empty build folder within about five and a half
   hours;
 - rev B at the top beyond its proved patch, whole sign-off runs of both
@@ -173,16 +192,16 @@ that holds that record.
 | cells a bank | about 22,000 | 22,127 synthesized (21,920 at the first freeze) | `rtl_second_placement`, 9f815a9 |
 | cells at the top | about 18,000 | 46,272 synthesized (41,264 at the first freeze) | `rtl_second_placement`, 9f815a9 |
 | SLVT share | at most 35% a level | bank 10.8%, top 15.9% (synthesis); bank 9.0%, top 9.3% (routed) | `bank_depth24`, `top_placement_depth24`; `make_signoff_first`, d6b2f48 |
-| partition utilization | 48% | 45.8% placed, 48.1% routed (over) | `bank_route_third`, 42baa6f; `make_signoff_first`, d6b2f48 |
+| partition utilization | 48% | frozen RTL: 48.2% routed, die 27,054 um2 against the 27,000 um2 goal; first freeze 48.1% | `bank_route_fourth`, 1f2b4c9; `bank_route_third`, 42baa6f |
 | channels between partitions | at most 8 um | 4.32 um | `scripts/check_floorplan.py` on the top |
 | global-route overflow | none | bank 0, top 0 at placement | `bank_depth24`; `top_placement_depth24` run 4 and `top_route_guard`, 4f110b7 |
 | rev B cells per ECO | at most 1% of the level | bank 48 added of 31,971 (0.15%); top 470 added of 53,800 (0.87%, patch stage only); trials on the present rev A databases | `revb_eco_bank`, `revb_eco_top` |
-| static IR drop | 1.0% bank, 2.0% top, 3% across the levels | bank 0.89%; top 3.96%; 4.85% across the levels | `bank_route_third`, 42baa6f; `top_route_second` and `make_signoff_first`, d6b2f48 |
-| routing layers | M1 to M6 bank, M1 to M7 top | bank routed on M2 to M6, no router marker; top routed on M2 to M7 with 5,315 router markers left | `bank_route_third`, 42baa6f; `top_route_second`, d6b2f48 |
-| bank setup and hold after routing | no negative slack at SS, TT, FF | setup -108.4 ps at SS, output setup -54.5 ps; hold -7.5 ps (FF) | `bank_route_third`, 42baa6f |
-| clock-pin slew at TT | at most 60 ps | bank 69.4 ps (9 of 6,314 pins); top 117.2 ps (75 of 6,308 pins) | `bank_route_third`, 42baa6f; `top_route_second`, d6b2f48 |
+| static IR drop | 1.0% bank, 2.0% top, 3% across the levels | frozen RTL: bank 1.31% (`bank_route_fourth`, 1f2b4c9); first freeze: bank 0.89%; top 3.96%; 4.85% across the levels | `bank_route_third`, 42baa6f; `top_route_second` and `make_signoff_first`, d6b2f48 |
+| routing layers | M1 to M6 bank, M1 to M7 top | bank routed on M2 to M6, no router marker (also `bank_route_fourth`, 1f2b4c9); top routed on M2 to M7 with 5,315 router markers left | `bank_route_third`, 42baa6f; `top_route_second`, d6b2f48 |
+| bank setup and hold after routing | no negative slack at SS, TT, FF | frozen RTL: setup -65.3 ps at SS, output setup -58.2 ps, hold -9.7 ps (FF); first freeze: -108.4, -54.5 and -7.5 ps | `bank_route_fourth`, 1f2b4c9; `bank_route_third`, 42baa6f |
+| clock-pin slew at TT | at most 60 ps | frozen RTL: bank 40.3 ps (`bank_route_fourth`, 1f2b4c9); first freeze: bank 69.4 ps (9 of 6,314 pins); top 117.2 ps (75 of 6,308 pins) | `bank_route_third`, 42baa6f; `top_route_second`, d6b2f48 |
 | top setup and hold after routing | no negative slack at SS, TT, FF | setup -226.6 ps at SS; hold -58.6 ps at SS; flat -226.6 ps and -48.4 ps | `top_route_second`, d6b2f48; `make_signoff_first`, d6b2f48 |
-| port register skew | 58.8 ps from the mean | bank 65.9 ps; top 105.7 ps; flat 722 registers over at SS | `bank_route_third`, 42baa6f; `top_route_second`, d6b2f48; `make_signoff_first`, d6b2f48 |
+| port register skew | 58.8 ps from the mean | frozen RTL: bank 40.1 ps (`bank_route_fourth`, 1f2b4c9); first freeze: bank 65.9 ps; top 105.7 ps; flat 722 registers over at SS | `bank_route_third`, 42baa6f; `top_route_second`, d6b2f48; `make_signoff_first`, d6b2f48 |
 | whole sign-off | SIGNOFF PASS at both levels | bank SIGNOFF OPEN; top SIGNOFF FAIL | `bank_route_third`, 42baa6f, and `make_signoff_first`, d6b2f48; `top_route_second`, d6b2f48 |
 
 The top is over its planned size. Its eight 128-bit lane rotates (store data at
