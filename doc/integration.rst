@@ -67,15 +67,15 @@ freeze this gave 97.74 um for 1,734 crossing nets (run top_spine_height).
      - bank_route_third
      - first freeze (683236e)
    * - ``lsu_bank``
-     - not recorded
-     - 26,267 um2 at placement
-     - die at most 27,000 um2
-     - rtl_second_placement
-     - 4bf849f, one change before the freeze
+     - 264.4 x 102.3 um (27,054 um2)
+     - 26,267 um2
+     - die at most 27,000 um2 (missed by 0.2%)
+     - bank_route_fourth
+     - frozen (b7c47b0)
 
-The outline of the frozen RTL follows from its cell area by the same rules,
-but its width and height have not been recorded. Use the first freeze's
-outline for planning only.
+The bank's outline of the frozen RTL is recorded. The top's follows from the
+bank's by the same rules, but its width and height have not been recorded
+on the routed bank. Use the first freeze's top outline for planning only.
 
 Pins
 ----
@@ -272,6 +272,12 @@ limits share the 3% as 1.0% in a bank and 2.0% at the top.
      - RTL
    * - ``lsu_bank``
      - 1.0%
+     - 1.31%
+     - 1.17%
+     - bank_route_fourth
+     - frozen (b7c47b0)
+   * - ``lsu_bank``
+     - 1.0%
      - 0.89%
      - not recorded apart
      - bank_route_third
@@ -398,9 +404,14 @@ trees" of the Kowhai-LSU design plan, except the one marked as sign-off's bar.
      - bank_route_third
    * - ``lsu_bank`` register skew
      - 60 ps
-     - 98.5 ps (247.1 to 345.7 ps)
+     - 66.0 ps (frozen RTL); 98.5 ps (247.1 to 345.7 ps, first freeze)
      - no
-     - bank_route_third
+     - bank_route_fourth, bank_route_third
+   * - ``lsu_bank`` insertion delay, mean, frozen RTL
+     - 280 ps
+     - 277.0 ps
+     - yes
+     - bank_route_fourth
    * - ``lsu_bank`` gate lead
      - 60 ps
      - 35.7 to 80.6 ps, mean 48.6 ps
