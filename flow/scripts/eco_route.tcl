@@ -199,35 +199,6 @@ foreach inst $locked {
 }
 puts "Legalized [llength $added] new cells, [llength $locked] cells held in place"
 
-# Route the new cells' neighbours again too
-# With their wires kept, the first rev B route of the frozen RTL's bank
-# stopped at DRT-1231 on a scan flop's SE pin beside a new cell. Every
-# signal net of a cell within reach of a new cell is taken into the route.
-set neighbours 0
-foreach inst $added {
-    set box [$inst getBBox]
-    set x_min [expr {[$box xMin] - $reach_x}]
-    set y_min [expr {[$box yMin] - $reach_y}]
-    set x_max [expr {[$box xMax] + $reach_x}]
-    set y_max [expr {[$box yMax] + $reach_y}]
-    foreach other [$block getInsts] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] <= $x_min || [$other_box xMin] >= $x_max || \
-                [$other_box yMax] <= $y_min || [$other_box yMin] >= $y_max} {
-            continue
-        }
-        foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-                continue
-            }
-            lappend touched [$net getName]
-            incr neighbours
-        }
-    }
-}
-puts "Neighbour pins taken into the route: $neighbours"
-
 # Take the wires off every net that changed
 # Nets left without pins go, and the rest are routed again.
 set rerouted 0
