@@ -221,3 +221,23 @@ Not run or not checked
   proved every register.
 * The bank's timing views were written (``build/revb/lsu_bank/views``), and
   the abstract equals rev A's, but no top was built on them yet.
+
+On the frozen RTL's routed bank
+-------------------------------
+
+The ECO stages ran again on the routed bank of ``bank_route_fourth``. The
+patch derived from the two netlists adds 39 cells and removes 33 (six pins
+rewired, 25 existing nets touched), every changed register proved by the
+patch script's SAT runs; those took about 30 minutes. The route stage took
+1,317 fill cells off around the new cells, legalized the 39 new cells with
+the other cells locked, and routed the changed nets again, but the detailed
+router stopped 12 minutes in::
+
+    [ERROR DRT-1231] Pin u_store_buffer.entry_data\[2406\]$_DFF_P_/SE does not have access point
+
+A second try that also took the signal nets of every cell within reach of a
+new cell into the route (7,115 pins) stopped at the same pin after 15
+minutes, so the existing wires are not the cause; the flop's pin access
+beside a newly placed cell is the next thing to look at. That change was
+reverted. The rev B bank of the frozen RTL therefore has no routed database,
+no views and no sign-off run, and ``revb-compare-lsu_bank`` did not run.
