@@ -427,6 +427,15 @@ timing model and are estimates.
      - 311 (estimate)
      - not run
      - 7,127 (73.5%)
+   * - ``top_frozen_tree``, frozen RTL on the routed bank
+     - kowhai_lsu
+     - clock tree
+     - -237.3
+     - -152,611
+     - -5.0 (FF)
+     - 0 (global route)
+     - not run
+     - not reported
 
 The two scratch global routes started from the second pass's clock-tree
 database and were not drawn; each global route ended with no overflow
