@@ -436,6 +436,15 @@ timing model and are estimates.
      - 0 (global route)
      - not run
      - not reported
+   * - ``top_frozen_tree``, frozen RTL on the routed bank
+     - kowhai_lsu
+     - global route, after repair
+     - -308.6
+     - -305,137
+     - -61.8
+     - 0
+     - not run
+     - not reported
 
 The two scratch global routes started from the second pass's clock-tree
 database and were not drawn; each global route ended with no overflow

@@ -56,7 +56,11 @@ The global route needed 7 extra rounds and 7 min 47 s and left no
 overflow, with 41.4% of M2's derated tracks in use, 39.2% of M4 and 30.4%
 of M6 (third pass: 37.5%, 36.1% and 30.6%). On the global routes, before
 their repair, setup read -305.0 ps at SS (TNS -310,404 ps) and hold
--49.5 ps at SS and -45.5 ps at FF. HOLD_REPAIR_LINE
+-49.5 ps at SS and -45.5 ps at FF. The repair inserted 1,096 hold buffers and then
+read setup -308.6 ps at SS (``u_miss.entry_valid[5]`` into ``cmd_tag[16]``,
+the miss tracker's command to the banks; TNS -305,137 ps), hold -61.8 ps at
+SS and -48.3 ps at FF on a few slot write-data inputs (TNS -75.5 ps and
+-84.8 ps), and fast-corner setup -30.5 ps. The stage took 38 minutes.
 
 Not run: detailed route, finish and sign-off of this top; the trees'
 figures against the plan beyond the mean arrival.
