@@ -623,13 +623,13 @@ arrival, lead is the registers' mean arrival behind their gate's clock pin.
    * - ``lsu_bank``
      - register skew
      - 60 ps
-     - 98.5 ps (247.1 to 345.7 ps)
-     - bank_route_third
+     - 66.0 ps (frozen RTL); 98.5 ps (247.1 to 345.7 ps, first freeze)
+     - bank_route_fourth, bank_route_third
    * - ``lsu_bank``
      - insertion delay, mean
      - 280 ps
-     - 279.8 ps
-     - bank_route_third
+     - 277.0 ps (frozen RTL); 279.8 ps (first freeze)
+     - bank_route_fourth, bank_route_third
    * - ``lsu_bank``
      - gate lead
      - 60 ps
@@ -661,6 +661,12 @@ arrival, lead is the registers' mean arrival behind their gate's clock pin.
      - 20 ps
      - 4.7 to 19.3 ps (tree estimate)
      - top_route_second
+   * - ``kowhai_lsu``
+     - insertion delay, mean, frozen RTL
+     - 560 ps
+     - 612.6 ps, with the banks' registers -16.2 to +15.2 ps off it (tree
+       estimate)
+     - top_frozen_tree
 
 Nearly every register of the bank is gated (6,297 of 6,314), so the bank's
 skew lies in the tree above the gates and in the copies' leads. At the top,
@@ -672,7 +678,11 @@ port registers over the limit are theirs. The next trees must close these
 gaps: the ungated registers of the top hung one gate lead later, the gate
 copies of port registers cut smaller so that their lead stays under 60 ps,
 and the hold buffers counted before and after (2,281 in the bank after the
-tree's repair, 1,333 in the top's scratch global route).
+tree's repair, 1,333 in the top's scratch global route; on the frozen RTL
+1,995 in the bank's tree and 167 at its global route, 1,271 in the top's
+tree and 1,096 at its global route). The bank's tree of the frozen RTL
+passes sign-off's clock check (port skew 40.1 ps, clock-pin slew 40.3 ps at
+TT).
 
 Sizes
 -----
