@@ -463,3 +463,6 @@ red).
 The frozen RTL's placements are drawn in ``lsu_bank_place_frozen2.png`` and
 ``kowhai_lsu_place_frozen2.png``, and the third pass's global-route
 placement of the top in ``kowhai_lsu_grt_third.png``.
+The frozen RTL's routed bank of ``bank_route_fourth`` is drawn in
+``lsu_bank_route_frozen2.png`` (fill included) and the top's global-route
+placement of ``top_frozen_tree`` in ``kowhai_lsu_grt_frozen.png``.

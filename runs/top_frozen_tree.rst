@@ -62,5 +62,9 @@ the miss tracker's command to the banks; TNS -305,137 ps), hold -61.8 ps at
 SS and -48.3 ps at FF on a few slot write-data inputs (TNS -75.5 ps and
 -84.8 ps), and fast-corner setup -30.5 ps. The stage took 38 minutes.
 
+The global route's placement is drawn in ``kowhai_lsu_grt_frozen.png``
+(macros and blocks grey, cells blue, signal pins red). The spine's cells
+again stand in dense bands along its north edge and across its middle.
+
 Not run: detailed route, finish and sign-off of this top; the trees'
 figures against the plan beyond the mean arrival.

@@ -49,10 +49,11 @@ pictures `runs/lsu_bank_place_frozen2.png` and
 `runs/kowhai_lsu_place_frozen2.png`), where its slot inputs fail by 94.1 ps
 into the line compares ahead of E1; grouping the slot pins mid-edge cut that
 to 14.0 ps but overflowed the global route, and keeping M2 spare for pin
-access stalled it (`runs/top_pin_groups.rst`), so neither was adopted.
+access stalled it (`runs/top_pin_groups.rst`, commit cf9e425), so neither was adopted.
 On the routed bank the top's clock tree ends at -237.3 ps on the same class
 and its global route has no overflow but reads -308.6 ps at SS after repair,
-in the miss tracker's command to the banks (`runs/top_frozen_tree.rst`); it
+in the miss tracker's command to the banks (`runs/top_frozen_tree.rst`,
+commit c889141, picture `runs/kowhai_lsu_grt_frozen.png`); it
 has not been routed in detail.
 
 The top's layout figures below still come from the RTL of the first freeze
