@@ -61,8 +61,11 @@ foreach clock [all_clocks] {
         lappend root_nets [[[$block findBTerm [get_full_name $source]] getNet] getName]
     }
 }
+if {![info exists clock_tree_options]} {
+    set clock_tree_options {}
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -clk_nets $root_nets -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+    -clk_nets $root_nets -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$clock_tree_options
 set ::clock_tree_built 1
 
 # Find the nets of the tree above the clock gates
@@ -82,23 +85,6 @@ while {[llength $nets] > 0} {
     }
 }
 puts "Found [llength $taps] nets above the clock gates"
-
-# Put a clock buffer between a net and some of its loads
-proc insert_clock_buffer {loads master name location} {
-    set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    $buffer setLocation {*}$location
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[lindex $loads 0] getNet]
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    [$buffer findITerm Y] connect $output
-    foreach load $loads {
-        $load disconnect
-        $load connect $output
-    }
-    return $buffer
-}
 
 # Read a hardened block's own clock tree delay from its slow-corner model
 # The model's min and max_clock_tree_path are the earliest and the latest
@@ -387,6 +373,11 @@ dict for {name pins} $macro_clocks {
 close $balance
 puts "Hung [dict size $macro_clocks] macros on the tree above the clock gates"
 
+# Run the level's own adjustments of the built tree
+if {[info exists clock_tree_adjust_script]} {
+    source [file join [file dirname [info script]] $clock_tree_adjust_script]
+}
+
 
 # Read the constraints again on the built tree
 # The port budgets now count from the registers' mean clock arrival, which
@@ -437,7 +428,7 @@ detailed_placement -max_displacement $legalize_reach
 # setup repair left some of them too weak. On a trial top it gave 41 buffers
 # on 11 nets and took setup from -455 to -275 ps. A second legalization
 # places the new buffers.
-repair_design -verbose
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -verbose
 detailed_placement -max_displacement $legalize_reach
 check_placement -verbose
 

@@ -40,8 +40,26 @@ puts "On the global routes:\n[slack_summary]"
 # scan_en into a bank (-47.3 ps) with 51 buffers placed.
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_false_path -hold -from $test_ports
+
+# Give the macros' inputs more hold margin than the registers
+# Sign-off read hold at the data SRAMs' write data 17.7 ps worse at the fast
+# corner than these routes did (bank_route_fourth).
+set macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] in $::env(MACROS)} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                lappend macro_clock_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+}
+if {[llength $macro_clock_pins] > 0} {
+    set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clock_pins
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 unset_path_exceptions -hold -from $test_ports
 

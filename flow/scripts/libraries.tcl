@@ -111,3 +111,20 @@ proc set_route_layers {} {
         set_global_routing_layer_adjustment $::grt_guard_layer 1.0
     }
 }
+
+# Put a clock buffer between a net and some of its loads
+proc insert_clock_buffer {loads master name location} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[lindex $loads 0] getNet]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    foreach load $loads {
+        $load disconnect
+        $load connect $output
+    }
+    return $buffer
+}

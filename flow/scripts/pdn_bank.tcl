@@ -37,9 +37,28 @@ foreach inst [[ord::get_db_block] getInsts] {
         lappend macro_masters [[$inst getMaster] getName]
     }
 }
-define_pdn_grid -macro -name macros -cells [lsort -unique $macro_masters] \
-    -halo [lrepeat 4 $macro_halo] -voltage_domains CORE
+set macro_masters [lsort -unique $macro_masters]
+set narrow_masters [lmap master $macro_masters {
+    expr {$master in $narrow_macros ? $master : [continue]}
+}]
+define_pdn_grid -macro -name macros -cells [lmap master $macro_masters {
+    expr {$master in $narrow_masters ? [continue] : $master}
+}] -halo [lrepeat 4 $macro_halo] -voltage_domains CORE
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# Give the narrow macros straps of their own
+# An 8.4 um register file met only one or two core straps of each net, and
+# its supply pins dropped 1.31% (bank_route_fourth). Its own grid puts M5
+# straps over it at a quarter of the core pitch.
+if {[llength $narrow_masters] > 0} {
+    define_pdn_grid -macro -name narrow_macros -cells $narrow_masters \
+        -halo [lrepeat 4 $macro_halo] -voltage_domains CORE
+    add_pdn_stripe -grid narrow_macros -layer M5 \
+        -width [dict get $narrow_strap width] -spacing [dict get $narrow_strap spacing] \
+        -pitch [dict get $narrow_strap pitch] -offset [dict get $narrow_strap offset]
+    add_pdn_connect -grid narrow_macros -layers {M4 M5}
+    add_pdn_connect -grid narrow_macros -layers {M5 M6}
+}
 
 pdngen
 

@@ -56,6 +56,17 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 # Margins and limits as in the bank
 set setup_margin 0
 set hold_margin 8
+
+# The macros' clock pins take the SDC's 8 ps of hold uncertainty and 20 ps
+# more in the global route's hold repair, since sign-off read the data
+# SRAMs' write data 17.7 ps worse at the fast corner than those routes did.
+set macro_hold_uncertainty 28
+
+# Slew and capacitance are repaired to three quarters of their limits. The
+# routed test_mode net at the bank's gate copies came out 25% slower than
+# its estimate, up to 405 ps against the 320 ps limit.
+set repair_slew_margin 25
+set repair_cap_margin 20
 set setup_tns_percent 20
 set hold_buffer_percent 50
 

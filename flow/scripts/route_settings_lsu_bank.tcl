@@ -52,6 +52,17 @@ set macro_clock_early 25
 set setup_margin 0
 set hold_margin 8
 
+# The macros' clock pins take the SDC's 8 ps of hold uncertainty and 20 ps
+# more in the global route's hold repair, since sign-off read the data
+# SRAMs' write data 17.7 ps worse at the fast corner than those routes did.
+set macro_hold_uncertainty 28
+
+# Slew and capacitance are repaired to three quarters of their limits. The
+# routed test_mode net at the bank's gate copies came out 25% slower than
+# its estimate, up to 405 ps against the 320 ps limit.
+set repair_slew_margin 25
+set repair_cap_margin 20
+
 # Setup repair works on the worst fifth of the failing endpoints. With all
 # of them, at the clock tree it ran past 25 minutes without gain, on paths
 # that fail by structure (clock-gate enables and SRAM inputs).

@@ -51,6 +51,8 @@ set strap_layers {M5 M6}
 set supply_pin_layer M6
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 1.35}
 set m6_strap {width 0.288 spacing 0.096 pitch 10.8 offset 2.7}
+set narrow_macros {fakeregfile_128x64}
+set narrow_strap {width 0.12 spacing 0.072 pitch 1.35 offset 0.27}
 
 # Placement
 set placement_density 0.55
