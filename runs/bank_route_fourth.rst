@@ -42,12 +42,15 @@ scan-stitched into four chains.
 
 The worst setup class on the routed bank is ``cmd_op`` into the data SRAMs'
 addresses at the west end (-65.9 ps), eight gates and about 200 ps of wire
-and buffers from the pin. The tree clocks the data SRAMs about 60 ps ahead
-of the register nearest the mean at the global route, where the plan asks
-25 ps: the tree's balancing met its target at the clock tree's estimate
-(data SRAM 0 at 287.3 ps against a target of 281.3 ps) and drifted once the
-wires were routed. Hold misses only at the fast corner, on ``fill_data``
-into the SRAMs' write data (-10.2 ps, 4 endpoints).
+and buffers from the pin. The reports show the data SRAM's clock at
+248.2 ps against 301.8 ps for the reference register, but the first is the
+capture clock with the early derate (0.95) and the second the launch clock
+with the late derate (1.05). With both read late the SRAM comes 27.5 ps
+ahead of the reference register, close to the plan's 25 ps, so the tree
+met its balance; the 5% derate on each side costs the path about 29 ps.
+(An earlier reading of these reports took the 54 ps difference for a tree
+imbalance of about 60 ps.) Hold misses only at the fast corner, on
+``fill_data`` into the SRAMs' write data (-10.2 ps, 4 endpoints).
 
 Repair after routing
 --------------------
