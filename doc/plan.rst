@@ -226,9 +226,13 @@ shared by all four banks.
    * - ``cmd_set``, ``cmd_way``
      - 8, 2
      - set and way of the operation
-   * - ``cmd_tag``, ``cmd_fetched``, ``cmd_newline``
-     - 18, 1, 1
-     - tag entry to write; a new line clears the dirty bits
+   * - ``cmd_tag``, ``cmd_fetched``
+     - 18, 1
+     - tag entry to write, valid with ``TAGWRITE`` only (between commands
+       they follow the next entry to prepare)
+   * - ``cmd_newline``
+     - 1
+     - a new line clears the dirty bits
    * - ``fill_valid``
      - 1
      - per bank: ``fill_data`` is this bank's granule of the line being

@@ -722,21 +722,29 @@ module lsu_miss_unit
         .gclk      (field_clock)
     );
 
-    // PREREAD uses set, way and new line only, so the tag and fetched bit
-    // need not follow the read ID.
     always_ff @(posedge field_clock) begin
         if (!rst_n) begin
             cmd_set     <= 8'd0;
             cmd_way     <= 2'd0;
-            cmd_tag     <= 18'd0;
-            cmd_fetched <= 1'b0;
             cmd_newline <= 1'b0;
         end else begin
             cmd_set     <= command_set;
             cmd_way     <= command_way;
-            cmd_tag     <= sweeping ? 18'd0 : entry_line[command_entry][25:8];
-            cmd_fetched <= !sweeping && entry_fetch[command_entry];
             cmd_newline <= command_newline;
+        end
+    end
+
+    // Follow the prepared entry's tag every cycle
+    // The banks read the tag and fetched bit with TAGWRITE alone, which always
+    // names the prepared entry, so these registers skip the command select
+    // and its late enable, the top's longest path at global route.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            cmd_tag     <= 18'd0;
+            cmd_fetched <= 1'b0;
+        end else begin
+            cmd_tag     <= entry_line[prepare_entry][25:8];
+            cmd_fetched <= entry_fetch[prepare_entry];
         end
     end
 
