@@ -145,7 +145,7 @@ $(PR_BUILD)/kowhai_lsu/lsu_bank_3_place_FF.lib: $(PR_BUILD)/lsu_bank/3_place.odb
 		> $(PR_BUILD)/kowhai_lsu/logs/4_0_bank_model_fast.log 2>&1 \
 		|| { tail -n 25 $(PR_BUILD)/kowhai_lsu/logs/4_0_bank_model_fast.log; exit 1; }
 
-$(PR_BUILD)/kowhai_lsu/4_cts.odb: $(BANK_LIB_SLOW) $(BANK_LIB_FAST)
+$(PR_BUILD)/kowhai_lsu/4_cts.odb: $(BANK_LIB_SLOW) $(BANK_LIB_FAST) $(call src,$(PD_SCRIPTS)/cts_top_balance.tcl)
 $(PR_BUILD)/kowhai_lsu/6_final.gds: GDS_BLOCKS = $(BANK_GDS)
 $(PR_BUILD)/kowhai_lsu/6_final.gds: $(BANK_GDS)
 

@@ -32,6 +32,14 @@ set clock_gate_fanout 10
 set clock_gate_span 45
 set clock_gate_cell ICGx5_ASAP7_75t_R
 
+# The tree builder takes the clock gates for macros and grouped them four to
+# a leaf buffer across the whole die, which spread the gates' clock pins
+# from 532 to 626 ps. They are grouped within 50 um like the registers.
+set clock_tree_options {-macro_clustering_size 10 -macro_clustering_max_diameter 50}
+
+# Delay the early leaves of the built tree to the registers' mean
+set clock_tree_adjust_script cts_top_balance.tcl
+
 # Macro clocks lead the register nearest the mean by this much (see the bank's settings)
 set macro_clock_early 25
 
