@@ -95,7 +95,9 @@ dict for {net leaf} $leaf_nets {
 # half a delay step gets delay buffers at its input, as many as the lead
 # holds. The first one is measured to give the step. A second pass catches
 # the leaves that the first one's loads moved. Leaves that lag the mean are
-# left as built.
+# left as built. Every leaf is measured before any buffer goes in, because
+# a net that has just been cut has no parasitics until the next estimate,
+# and leaves measured behind it read about 80 ps early.
 set delay_count 0
 proc delay_leaf {net count} {
     set driver ""
@@ -129,15 +131,17 @@ if {$target - $first_arrival > $step / 2} {
     set step [expr {[leaf_arrival [lindex [dict get $leaf_nets $first] 1]] - $first_arrival}]
 }
 foreach pass {1 2} {
-    set delayed 0
+    set counts {}
     dict for {net leaf} $leaf_nets {
-        set arrival [leaf_arrival [lindex $leaf 1]]
-        set count [expr {int(round(($target - $arrival) / $step))}]
+        set count [expr {int(round(($target - [leaf_arrival [lindex $leaf 1]]) / $step))}]
         if {$count > 0} {
-            delay_leaf $net $count
-            incr delayed
+            dict set counts $net $count
         }
     }
+    dict for {net count} $counts {
+        delay_leaf $net $count
+    }
+    set delayed [dict size $counts]
     detailed_placement -max_displacement $legalize_reach
     estimate_parasitics -placement
     puts [format "Pass %d delayed %d leaves toward %.1f ps, %d delay buffers of %.1f ps in all" \
