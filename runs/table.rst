@@ -445,6 +445,24 @@ timing model and are estimates.
      - 0
      - not run
      - not reported
+   * - ``top_tree_balance``, gates clustered, leaves delayed
+     - kowhai_lsu
+     - clock tree
+     - -222.0
+     - -78,464
+     - -11.3 (FF)
+     - not reached
+     - not run
+     - not reported
+   * - ``top_tree_balance``, gates clustered, leaves delayed
+     - kowhai_lsu
+     - global route, stopped in extra round 21 of 50
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not reported
 
 The two scratch global routes started from the second pass's clock-tree
 database and were not drawn; each global route ended with no overflow
