@@ -110,7 +110,7 @@ $(BANK_VIEWS)_%.lib: $(PR_BUILD)/lsu_bank/6_final_%.lib
 	cp $< $@
 
 route-bank: $(PR_BUILD)/lsu_bank/final.odb $(PR_BUILD)/lsu_bank/final.gds
-views-bank: $(PR_BUILD)/lsu_bank/6_final.lef $(foreach corner,SS TT FF,$(PR_BUILD)/lsu_bank/6_final_$(corner).lib) \
+views-bank: $(PR_BUILD)/lsu_bank/final.odb $(PR_BUILD)/lsu_bank/final.gds $(PR_BUILD)/lsu_bank/6_final.lef $(foreach corner,SS TT FF,$(PR_BUILD)/lsu_bank/6_final_$(corner).lib) \
 	$(BANK_VIEWS).lef $(BANK_VIEWS).gds $(foreach corner,SS TT FF,$(BANK_VIEWS)_$(corner).lib)
 
 # Bank views at the top
