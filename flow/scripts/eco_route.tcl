@@ -199,6 +199,85 @@ foreach inst $locked {
 }
 puts "Legalized [llength $added] new cells, [llength $locked] cells held in place"
 
+# Find wires cut on a pin at a gcell line
+# The detailed router works in tiles bounded by gcell lines, and rev A's
+# route left some wires split exactly on a tile edge that runs across a pin
+# of their own net. In the incremental route the tile on the far side of
+# such a split finds the pin through the wire but none of its access points,
+# and stops with DRT-1231 on a net that the patch never touched. These nets
+# are routed again as well. The clock nets keep their wires, so a clock net
+# found here stops the stage.
+set grid [$block getGCellGrid]
+set grid_x [dict create]
+foreach x [$grid getGridX] {
+    dict set grid_x $x 1
+}
+set grid_y [dict create]
+foreach y [$grid getGridY] {
+    dict set grid_y $y 1
+}
+set decoder [odb::dbWireDecoder]
+set cut_nets [dict create]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+        continue
+    }
+
+    # Collect the wire's points on gcell lines with their layers
+    set ends {}
+    $decoder begin $wire
+    for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+        lassign [$decoder getPoint] x y
+        if {![dict exists $grid_x $x] && ![dict exists $grid_y $y]} {
+            continue
+        }
+        if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            lappend ends $x $y [[$decoder getLayer] getName]
+        } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+            set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+            lappend ends $x $y [[$via getBottomLayer] getName] $x $y [[$via getTopLayer] getName]
+        }
+    }
+    if {$ends eq {}} {
+        continue
+    }
+
+    # Collect the net's pin shapes
+    set shapes {}
+    foreach iterm [$net getITerms] {
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer rect
+            lappend shapes [$iterm getName] [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend shapes [$bterm getName] [[$box getTechLayer] getName] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+        }
+    }
+
+    # Keep the net if a point lies on a pin shape of its layer
+    foreach {pin layer x_min y_min x_max y_max} $shapes {
+        foreach {x y end_layer} $ends {
+            if {$end_layer eq $layer && $x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+                dict set cut_nets [$net getName] "$pin, $layer at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
+            }
+        }
+    }
+}
+dict for {name place} $cut_nets {
+    if {[[$block findNet $name] getSigType] eq "CLOCK"} {
+        utl::error FLW 70 "Clock net $name has a wire cut on its pin $place"
+    }
+    puts "Wire cut on a pin: $name on $place"
+    lappend touched $name
+}
+puts "Nets with a wire cut on a pin, routed again: [dict size $cut_nets]"
+
 # Take the wires off every net that changed
 # Nets left without pins go, and the rest are routed again.
 set rerouted 0
