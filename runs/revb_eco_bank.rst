@@ -227,17 +227,155 @@ On the frozen RTL's routed bank
 
 The ECO stages ran again on the routed bank of ``bank_route_fourth``. The
 patch derived from the two netlists adds 39 cells and removes 33 (six pins
-rewired, 25 existing nets touched), every changed register proved by the
-patch script's SAT runs; those took about 30 minutes. The route stage took
-1,317 fill cells off around the new cells, legalized the 39 new cells with
-the other cells locked, and routed the changed nets again, but the detailed
-router stopped 12 minutes in::
+rewired, 25 existing nets touched), and the patch script's SAT runs proved
+every changed register in about 30 minutes. The route stage took 1,317 fill
+cells off around the new cells and legalized the 39 new cells with the
+other cells locked. Its first two tries stopped in the detailed router's
+first iteration, 12 and 15 minutes in::
 
     [ERROR DRT-1231] Pin u_store_buffer.entry_data\[2406\]$_DFF_P_/SE does not have access point
 
-A second try that also took the signal nets of every cell within reach of a
-new cell into the route (7,115 pins) stopped at the same pin after 15
-minutes, so the existing wires are not the cause; the flop's pin access
-beside a newly placed cell is the next thing to look at. That change was
-reverted. The rev B bank of the frozen RTL therefore has no routed database,
-no views and no sign-off run, and ``revb-compare-lsu_bank`` did not run.
+The second try also took the signal nets of the 7,115 pins within reach of a
+new cell into the route. It was reverted.
+
+Why the route stopped
+~~~~~~~~~~~~~~~~~~~~~
+
+The new cells stand at x = 170 to 180 um and the flop at (86.56, 32.13) um,
+so no new cell is near it, and its neighbours and their fill are those of
+rev A. The flop is an ``SDFHx1`` in MX, whose ``SE`` pin has an M2 shape
+from x = 86.773 to 87.791 um at y = 32.355 um. Its net ``net9049`` is a
+scan-enable leaf of 30 pins that the patch does not touch. Rev A's route
+left the net's M2 wire on that shape in two pieces (DEF, in nm)::
+
+    NEW M2 ( 87777 32355 0 ) ( 87780 * 0 )
+    NEW M2 ( 87780 32355 ) ( 88317 * 0 )
+
+The split at x = 87.78 um lies on gcell line 154 (gcells of 0.57 um), an
+edge of the seven-gcell tiles that the router's first iteration works in.
+In the incremental route the tile east of that edge finds the ``SE`` pin
+through the wire's end on its west edge, but finds none of the pin's access
+points inside the tile (the preferred one lies west of the edge, at
+(87.777, 32.211) um on M1), and the router stops. The second try's extra nets were
+those around the new cells, 90 um away, and ``net9049`` kept its wire then
+too. The cause is therefore rev A's wire on the pin, not the pin access
+beside a new cell.
+
+Fix
+~~~
+
+Before the route, ``eco_route.tcl`` now reads the wire of every routed net
+and looks for a point on a gcell line that lies on a pin shape of the same
+net and layer. Such a net loses its wire like the nets that the patch
+changed, and is routed again on its kept guides. A clock net found this way
+stops the stage, because the clock nets keep their wires. On this bank the
+search takes about 20 seconds and finds 57 nets, ``net9049`` at the reported
+pin among them, and no clock net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - layer
+     - nets
+   * - flops' ``D``, ``SE`` and ``SI`` (8, 8 and 10)
+     - M2
+     - 26
+   * - SRAMs' ``rd_out``, ``wd_in``, ``wmask_in`` and ``ren_in``
+     - M4
+     - 16
+   * - ports on the south edge
+     - M5
+     - 15
+
+Most of these splits would do no harm, since an access point often lies on
+the edge itself, but the flow cannot read the router's access points for
+every pin and takes them all. Placement padding around the new cells would
+not help, since none is near the pin, and taking every wire off was not
+needed. A loop that reads the router's DRT-1231 messages and routes again
+was not written: every try spends 6.5 minutes on pin access before its
+first tile, and the search finds the reported pin before the route.
+
+Route and finish
+~~~~~~~~~~~~~~~~
+
+The route stage routed 130 nets again (the 57 above, the nets that the
+patch changed and its new nets) and removed 33. The detailed router
+converged after six iterations with 341, 62, 36, 1, 1 and 0 markers, and no
+antenna violation followed::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 03:23:12, elapsed time = 00:54:34, memory = 16576.16 (MB), peak = 18854.03 (MB)
+    Antenna violations after routing: 0
+    Elapsed 3785.92 s, peak memory 19306524 KB
+
+The stage took 63 minutes on four threads, twice the 15 to 30 minutes
+expected. Its first two iterations took 24 and 23 minutes, since they
+check every tile of the bank, and pin access 6.5 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rev A (``bank_route_fourth``)
+     - rev B
+   * - placed cells with taps, fill aside
+     - 32,065
+     - 32,071
+   * - utilization
+     - 48.2%
+     - 48.2%
+   * - slow setup WNS, TNS
+     - -65.9 ps, -8,131 ps
+     - -119.1 ps, -9,249 ps
+   * - slow hold WNS
+     - +5.8 ps
+     - +5.3 ps
+   * - fast hold WNS, TNS
+     - -10.2 ps, -38.0 ps
+     - -10.3 ps, -39.2 ps
+   * - router markers
+     - 0
+     - 0
+   * - wire
+     - 418,769 um
+     - 418,947 um
+
+The timing figures are the finish stages' own, on their own extraction.
+Setup got 53 ps worse, and the worst paths now end at the four patched
+registers ``u_control.region_held[0]`` to ``[3]``::
+
+    Startpoint: cmd_op[1] (input port clocked by clk)
+    Endpoint: u_control.region_held[3]$_DFF_P_
+      40.2 1254.2 v _29075_/Y (OR2x6_ASAP7_75t_SL)
+      47.5 1301.8 v eco_revb_35249/Y (AO21x1_ASAP7_75t_R)
+      33.7 1335.5 v eco_revb_35250/Y (OA22x2_ASAP7_75t_SL)
+      43.7 1379.2 v eco_revb_35251/Y (AO21x1_ASAP7_75t_SL)
+      69.8 1449.0 ^ eco_revb_35252/Y (INVx1_ASAP7_75t_SL)
+          -119.1   slack (VIOLATED)
+
+The registers stand at (161.6, 67.0) um and the cone's rev A inputs near
+(175, 31) um. The ECO places each new cell at the mean of its nets' cells,
+so the last inverter lands halfway, at (170.0, 51.8) um, and drives 16 um
+of wire and four ``D`` pins as an ``INVx1``. The ECO stage neither sizes
+nor buffers the patch, so this path joins the bank's pending setup miss.
+
+Changes against rev A
+~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    eco_compare: lsu_bank: cells of the start database (fill aside)  32073
+    eco_compare: lsu_bank: limit (1%)                              320
+    eco_compare: lsu_bank: added                                     39
+    eco_compare: lsu_bank: removed                                   33
+    eco_compare: lsu_bank: resized                                   0
+    eco_compare: lsu_bank: moved                                     0
+    eco_compare: lsu_bank: added, resized or moved                   39 (0.12%)
+    eco_compare: lsu_bank: new registers                             0
+    eco_compare: lsu_bank: PASS
+
+The 39 added cells are ``eco_revb_35199`` to ``eco_revb_35252`` (not every
+number), and the 33 removed are ``_35297_`` to ``_35350_`` (not every
+number) and the placement buffers ``place5367``, ``place6934`` and
+``place6935``. The abstract is byte for byte rev A's.
