@@ -379,3 +379,101 @@ The 39 added cells are ``eco_revb_35199`` to ``eco_revb_35252`` (not every
 number), and the 33 removed are ``_35297_`` to ``_35350_`` (not every
 number) and the placement buffers ``place5367``, ``place6934`` and
 ``place6935``. The abstract is byte for byte rev A's.
+
+Sign-off
+~~~~~~~~
+
+.. code-block:: sh
+
+   make revb-bank REVB_THREADS=4
+   make revb-compare-lsu_bank
+   signoff run signoff/lsu_bank_revb.toml -j 4 --out /var/cache/wt-out/revb9-signoff-bank
+
+The patched RTL, its synthesis, rev A's netlist and the patch had been
+built before, and their inputs (the patched RTL, the synthesis scripts, ``flow/config.mk``,
+``designs/lsu_bank_revb.json``, ``eco_netlist.tcl`` and ``eco_patch.py``)
+had not changed since, by content. Make saw them as out of date only by the
+checkout's dates, so they were marked current with ``make -t
+build/revb/lsu_bank/eco/patch.tcl`` and the proof did not run again. The
+whole run took 58 minutes on four threads and ends::
+
+    SIGNOFF FAIL lsu_bank_revb (not signed off): 19 passed; failed: bench, coverage, mutants,
+    gatesim, power, ir, slack, electrical, goals, record; not applicable: lock, antenna, rebuilt,
+    levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - sign-off's line or cause
+   * - frozen
+     - pass
+     - ports, pins, pin order, outline and clock tree 0 changes; 39 cells
+       added, 33 removed, none resized or moved, 168 nets rerouted
+   * - equiv, rtl
+     - pass
+     - 6,441 of 6,441 registers' next states and 347 of 347 outputs proved
+       equal to the synthesized netlist (``scan_en`` and ``test_mode``
+       held low)
+   * - routing, drc, lvs
+     - pass
+     - 0 of 30,434 signal nets open, 0 shorts, 0 router markers; the deck
+       on 60 of 297 windows
+   * - clocks
+     - pass
+     - port skew 40.3 ps (at most 58.8 ps), clock-pin slew 40.3 ps
+   * - slack
+     - fail
+     - ``setup/func/SS: -0.11814 ns, cmd_op[1] to
+       u_control.region_held[3]$_DFF_P_/D; 469 of 14673 endpoints miss,
+       by 7.802 ns in all``; output setup -58.6 ps and hold -9.9 ps at FF
+       on seven ``fill_data`` inputs, both as in rev A
+   * - electrical
+     - fail
+     - slew on 81 pins at SS (``test_mode`` at the gate copies' ``SE``
+       pins), as in rev A; and ``port_buffers: 3 ports meet logic with no
+       buffer or pad between: req_nstore[0], req_nstore[1],
+       req_nstore[2]``
+   * - bench, gatesim
+     - fail
+     - 7 of 15 runs fail on the RTL and the same seven on both netlists,
+       first ``ERROR reference at cycle 2978: step frozen for 1 cycles``
+   * - coverage, mutants, power, ir
+     - error
+     - each needs ``test=workload`` to pass, which fails as above
+   * - goals
+     - fail
+     - ``die_area_um2: 27054 (at most 27000)``, rev A's frozen outline
+   * - record
+     - error
+     - no row in ``runs/signoff.csv``, since the run is not a candidate
+
+The other checks pass: size, structure, design, crossings, placement,
+macros, grid, parasitics, corners, sdc, constrained and exceptions.
+
+Three of the misses are rev B's own. The bench checks every freeze against
+its reference model, which still has rev A's drain rule, so each run that
+fills a store buffer reports rev B's earlier forced drains as errors, and
+every check that runs the workload fails with it. The setup miss at the
+patched registers is the path shown above. The port buffers fail because
+the patch connects ten new gates to the nets of the ports ``req_nstore[0]``
+to ``[2]`` themselves, beside rev A's input buffers ``input964`` to
+``input966``, since the patch names a port and ``eco_route.tcl`` takes the
+port's own net for it. Taking the input buffer's output net instead would
+give the same logic and keep the port buffered, but the stage has not been
+run with that change. The other misses (output setup, hold, slew, the die
+goal) are rev A's, with the same figures.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+* No top was built on the rev B bank's views, and the rev B top has only
+  its patch stage.
+* The search for split wires reads the wires only, not the router's access
+  points, so it routes again nets that would have done no harm. A
+  DRT-1231 that it misses still stops the stage, and the stage does not
+  try again.
+* The bench was not given rev B's rules, so bench, gatesim, coverage,
+  mutants, power and ir have not judged rev B.
+* ``--record`` was not run, since the run is not a sign-off candidate.
