@@ -37,18 +37,18 @@
     "data": [],
     "seconds": 12,
     "plusargs": [
-      "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=conflict",
-      "+test=unaligned",
-      "+test=miss",
-      "+test=replay",
-      "+test=copyback",
-      "+test=drain",
-      "+test=reset_core",
-      "+test=reset_ring",
-      "+test=ring"
+      "+test=workload +rev=b",
+      "+test=random +seed=1 +rev=b",
+      "+test=random +seed=2 +rev=b",
+      "+test=conflict,unaligned +rev=b",
+      "+test=miss +rev=b",
+      "+test=service +rev=b",
+      "+test=replay +rev=b",
+      "+test=copyback +rev=b",
+      "+test=drain +rev=b",
+      "+test=reset_core +rev=b",
+      "+test=ring,reset_ring +rev=b",
+      "+test=revb +rev=b"
     ]
   },
   "spec": "doc/interface.rst",

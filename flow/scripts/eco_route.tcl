@@ -45,7 +45,22 @@ proc eco_net {reference} {
     lassign $reference kind first second
     switch $kind {
         new { set net [$block findNet $first] }
-        port { set net [[$block findBTerm $first] getNet] }
+        port {
+            set net [[$block findBTerm $first] getNet]
+
+            # Take an input port through its input buffer
+            # The patch names the port, and rev A reaches the logic from the
+            # port's buffer. Loads on the port's own net fail the port check.
+            set buffers {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [string match input* [[$iterm getInst] getName]]} {
+                    lappend buffers [$iterm getInst]
+                }
+            }
+            if {[[$block findBTerm $first] getIoType] eq "INPUT" && [llength $buffers] == 1} {
+                set net [[[lindex $buffers 0] findITerm Y] getNet]
+            }
+        }
         pin { set net [[[eco_inst $first] findITerm $second] getNet] }
         default { error "ECO reference $reference has no net" }
     }
