@@ -418,6 +418,15 @@ timing model and are estimates.
      - 0
      - 0
      - 5,070 (48.2%)
+   * - ``bank_route_fifth``, register-file grid, slew and hold margins
+     - lsu_bank
+     - routed, GDS
+     - -97.0
+     - -7,433
+     - -4.6 (FF)
+     - 0
+     - 0
+     - 5,118 (48.4%)
    * - ``top_pin_groups``, slot pins mid-edge
      - kowhai_lsu
      - placement (on the placed bank)
@@ -483,4 +492,5 @@ The frozen RTL's placements are drawn in ``lsu_bank_place_frozen2.png`` and
 placement of the top in ``kowhai_lsu_grt_third.png``.
 The frozen RTL's routed bank of ``bank_route_fourth`` is drawn in
 ``lsu_bank_route_frozen2.png`` (fill included) and the top's global-route
-placement of ``top_frozen_tree`` in ``kowhai_lsu_grt_frozen.png``.
+placement of ``top_frozen_tree`` in ``kowhai_lsu_grt_frozen.png``. The
+fifth pass's routed bank is drawn in ``lsu_bank_route_fifth.png``.
