@@ -137,4 +137,4 @@ reason = "read data and error held by the core side while the synchronized ackno
 
 # Power in the sustained workload
 [power]
-workload = "test=workload"
+workload = "test=workload,rev=b"

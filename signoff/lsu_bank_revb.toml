@@ -179,4 +179,4 @@ reason = "scan flops and chains are stitched after placement; the RTL ties scan_
 
 # Power of bank 0 in the top's workload
 [power]
-workload = "test=workload"
+workload = "test=workload,rev=b"
