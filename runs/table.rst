@@ -472,6 +472,24 @@ timing model and are estimates.
      - not reached
      - not run
      - not reported
+   * - ``top_tree_second``, tag off the late select, balanced tree
+     - kowhai_lsu
+     - clock tree
+     - -227.6
+     - -142,030
+     - -20.9 (FF)
+     - 0 (global route)
+     - not run
+     - not reported
+   * - ``top_tree_second``, tag off the late select, balanced tree
+     - kowhai_lsu
+     - global route, after repair
+     - -273.7
+     - -248,961
+     - -29.0 (FF)
+     - 0
+     - not run
+     - not reported
 
 The two scratch global routes started from the second pass's clock-tree
 database and were not drawn; each global route ended with no overflow
@@ -493,4 +511,5 @@ placement of the top in ``kowhai_lsu_grt_third.png``.
 The frozen RTL's routed bank of ``bank_route_fourth`` is drawn in
 ``lsu_bank_route_frozen2.png`` (fill included) and the top's global-route
 placement of ``top_frozen_tree`` in ``kowhai_lsu_grt_frozen.png``. The
-fifth pass's routed bank is drawn in ``lsu_bank_route_fifth.png``.
+fifth pass's routed bank is drawn in ``lsu_bank_route_fifth.png`` and the
+global-route placement of ``top_tree_second`` in ``kowhai_lsu_grt_tree2.png``.
