@@ -20,41 +20,48 @@ notes for the SoC (`integration.rst`).
 
 ## Status
 
-The block is not signed off. Rev A's RTL is frozen again at commit b7c47b0
+The block is not signed off. Rev A's RTL was frozen again at commit b7c47b0
 (the plan's "RTL freeze"), after the eight-entry miss tracker, the request
 decode ahead of the E1 registers, the bank's registered reset and fan-out
 copies and the AXI outputs held low from the reset's assertion. The changed
-plan was reviewed again (DR-14 to DR-31 in the review table). All twelve bench
-runs pass at both levels, the service runs of the eight-entry tracker among
-them, with coverage and mutants (bank 100% of lines and branches, top 99.7% and
-98.8%; mutants 30 of 30 and 16 of 20 in control at the bank, 28 of 30 and 16
-of 20 at the top; `signoff --only lock,design,bench,coverage,mutants` on the
-frozen RTL, commit 598a339; top 30 of 30 with two new bench checks at
-8eac7ce, `runs/mutants.rst`).
+plan was reviewed again (DR-14 to DR-31 in the review table). One change
+followed at the top only (861794c): the miss tracker loads `cmd_tag` and
+`cmd_fetched` every cycle from the entry it prepares, off the command
+select, since the banks read them with `TAGWRITE` alone; the bank's RTL is
+unchanged. All twelve bench runs pass at both levels, the service runs of
+the eight-entry tracker among them, with coverage and mutants (bank 100% of
+lines and branches, top 99.7% and 98.8%; mutants 30 of 30 and 16 of 20 in
+control at both levels, the top's at 861794c with the known survivors 90,
+91, 102 and 106; `runs/mutants.rst`).
 
-The bank of the frozen RTL is routed and has a whole sign-off run
-(`runs/bank_route_fourth.rst`, commit 1f2b4c9, picture
-`runs/lsu_bank_route_frozen2.png`): SIGNOFF FAIL with 22 checks passing.
-It routes with no marker and passes routing, drc, lvs, bench, coverage,
-mutants, gatesim, equiv and its clock check (port skew 40.1 ps, clock-pin
-slew 40.3 ps). It misses setup by 65.3 ps at SS (`cmd_op` into the west data
-SRAMs' addresses), output setup by 58.2 ps and hold by 9.7 ps at FF, has
-slew over 320 ps on 81 `test_mode` pins of gate copies, a static drop of
-1.31% at the dirty-bit SRAMs against 1.0%, and a die of 27,054 um2 against
-the 27,000 um2 goal at the specification's 48%. The repair after routing
-made its setup worse (-65.9 to -172.9 ps) and lost the router's patches,
-so the chain finishes from the router's database again. The top of the
-frozen RTL has been placed (`runs/rtl_second_placement.rst`, commit 9f815a9,
-pictures `runs/lsu_bank_place_frozen2.png` and
-`runs/kowhai_lsu_place_frozen2.png`), where its slot inputs fail by 94.1 ps
-into the line compares ahead of E1; grouping the slot pins mid-edge cut that
-to 14.0 ps but overflowed the global route, and keeping M2 spare for pin
-access stalled it (`runs/top_pin_groups.rst`, commit cf9e425), so neither was adopted.
-On the routed bank the top's clock tree ends at -237.3 ps on the same class
-and its global route has no overflow but reads -308.6 ps at SS after repair,
-in the miss tracker's command to the banks (`runs/top_frozen_tree.rst`,
-commit c889141, picture `runs/kowhai_lsu_grt_frozen.png`); it
-has not been routed in detail.
+The bank's fifth pass (`runs/bank_route_fifth.rst`, commit 6f0dfbb, picture
+`runs/lsu_bank_route_fifth.png`) gave the dirty-bit register files a grid of
+their own, slew and capacitance margins to the repair, and the macros more
+hold margin. It routes with no marker, and its whole sign-off run is
+SIGNOFF FAIL with 22 checks passing: IR drop 0.73% (was 1.31%), no slew
+miss (was 81 pins), hold -4.6 ps at FF on 12 scan inputs with no macro input
+failing (was -9.7 ps), output setup -30.8 ps (was -58.2 ps). The tree
+came out wider than in `bank_route_fourth`, because the tree builder
+clustered the clock gates four to a leaf within 176 um: port skew 99.2 ps
+against 58.8 ps (the clocks check, which passed before, fails), register
+skew 167.2 ps, and setup -95.2 ps at SS on `cmd_op` into data SRAM 0. A tree
+trial with the gates ten within 50 um and every clock buffer kept out of the
+repair spread the registers over 64 ps and ended its repair at -32.9 ps;
+that setting is committed and makes the next build redo the bank from its
+tree. The die stays 27,054 um2 against the 27,000 um2 goal at the
+specification's 48% (48.4% routed).
+
+The top of the frozen RTL with the tag change and a tree balanced at its
+leaves (`runs/top_tree_balance.rst`, `runs/top_tree_second.rst`, commit
+2eefb41, picture `runs/kowhai_lsu_grt_tree2.png`) reached its global route
+on the fifth-pass bank with no overflow: setup -273.7 ps at SS after repair
+(TNS -248,961 ps, against -308.6 ps and -305,137 ps in `top_frozen_tree`),
+hold -1.9 ps at SS and -29.0 ps at FF. The `cmd_tag` class passes
+(+106.4 ps). The worst classes are now the miss tracker's next-state logic
+into its entries' gate enables and the pseudo-LRU state (-273.7 and
+-237.1 ps), the slot inputs into the E1 line compares (-227.5 ps, mostly
+wire from the slot 3 pins) and the banks' return data into E6 (-195.6 ps).
+The top of the frozen RTL has not been routed in detail.
 
 The top's layout figures below still come from the RTL of the first freeze
 (683236e), as do the bank's of `bank_route_third`:
