@@ -153,12 +153,18 @@ Closed:
 
 Open:
 
-- both levels' sign-off misses, each a row in `signoff/pending` (the frozen
-  RTL's bank run is FAIL on ir, goals and a stale row, OPEN on slack and
-  electrical; the top's last run, of the first freeze, FAIL; see Status);
+- both levels' sign-off misses, each a row in `signoff/pending` (the
+  fifth-pass bank's run is FAIL on clocks and two stale rows, since removed,
+  OPEN on slack and goals; the top's last whole run, of the first freeze,
+  FAIL; see Status);
 - the top is over its planned size (see below);
-- the frozen RTL's top: clock tree, route and whole sign-off run, and the
-  slot inputs' class that its placement misses;
+- the frozen RTL's top: a detailed route and a whole sign-off run, and the
+  classes that its global route misses by up to 274 ps (the miss tracker's
+  next-state logic into its gate enables and the pseudo-LRU, the slot
+  inputs, the banks' return data; `runs/top_tree_second.rst`);
+- the bank's tree with the gates clustered within 50 um and its clock
+  buffers kept out of the repair, committed after the fifth pass and not yet
+  built through routing;
 - the repair after routing, now outside the chain: it must judge its gate
   copies on routed wires before it can return; and a make weakness, where a
   remade finish stage did not refresh `final.odb` in the same invocation;
@@ -169,8 +175,9 @@ Open:
   of the top; 14 and 19 are now caught, 91 is seen but has no count in the
   cost model, and the rest are argued equivalent at the ports
   (`runs/mutants.rst`);
-- the clock-tree targets of the plan (bank skew 66.0 ps against 60 ps, top
-  171.5 ps against 100 ps at the first freeze), a converged detailed route of the top, and
+- the clock-tree targets of the plan (bank skew 167.2 ps in the fifth pass
+  against 60 ps, 66.0 ps in the fourth; top 171.5 ps against 100 ps at the
+  first freeze), a converged detailed route of the top, and
   `make signoff` from an empty build folder within about five and a half
   hours;
 - rev B at the top beyond its proved patch, whole sign-off runs of both
@@ -200,21 +207,21 @@ that holds that record.
 | throughput of the sustained workload | at least 100% of the cost model | 101.6% (L2 latency 40, bundles that miss up to eight lines) | bench `test=workload` on the frozen RTL, 598a339 |
 | bench runs | pass at both levels | 12 of 12 (16 of 16 items at the top, 15 of 15 at the bank) | `signoff --only lock,design,bench,coverage,mutants` on the frozen RTL, 598a339 |
 | coverage | 90% of lines and branches | frozen RTL: bank 100% and 100%, top 99.7% and 98.8% | `signoff --only coverage`, 598a339 |
-| mutants | 85% of 30, 70% of 20 in control | frozen RTL: bank 30/30 and 16/20 (survivors 95, 96, 100, 108), top 28/30 and 16/20 (survivors 14, 19, 90, 91, 102, 106); top 30/30 and 16/20 at 8eac7ce (survivors 90, 91, 102, 106) | `mutants`, 598a339 and 8eac7ce |
+| mutants | 85% of 30, 70% of 20 in control | frozen RTL: bank 30/30 and 16/20 (survivors 95, 96, 100, 108), top 28/30 and 16/20 (survivors 14, 19, 90, 91, 102, 106); top 30/30 and 16/20 at 8eac7ce and again with the tag change at 861794c (survivors 90, 91, 102, 106; coverage 99.7% and 98.8%) | `mutants`, 598a339 and 8eac7ce |
 | cells a bank | about 22,000 | 22,127 synthesized (21,920 at the first freeze) | `rtl_second_placement`, 9f815a9 |
-| cells at the top | about 18,000 | 46,272 synthesized (41,264 at the first freeze) | `rtl_second_placement`, 9f815a9 |
+| cells at the top | about 18,000 | 45,559 synthesized with the tag change; 46,272 at the freeze (41,264 at the first freeze) | `top_tree_second`, 2eefb41; `rtl_second_placement`, 9f815a9 |
 | SLVT share | at most 35% a level | bank 10.8%, top 15.9% (synthesis); bank 9.0%, top 9.3% (routed) | `bank_depth24`, `top_placement_depth24`; `make_signoff_first`, d6b2f48 |
-| partition utilization | 48% | frozen RTL: 48.2% routed, die 27,054 um2 against the 27,000 um2 goal; first freeze 48.1% | `bank_route_fourth`, 1f2b4c9; `bank_route_third`, 42baa6f |
+| partition utilization | 48% | frozen RTL: 48.4% routed in the fifth pass (48.2% in the fourth), die 27,054 um2 against the 27,000 um2 goal; first freeze 48.1% | `bank_route_fifth`, 6f0dfbb; `bank_route_fourth`, 1f2b4c9; `bank_route_third`, 42baa6f |
 | channels between partitions | at most 8 um | 4.32 um | `scripts/check_floorplan.py` on the top |
 | global-route overflow | none | bank 0, top 0 at placement | `bank_depth24`; `top_placement_depth24` run 4 and `top_route_guard`, 4f110b7 |
 | rev B cells per ECO | at most 1% of the level | bank 48 added of 31,971 (0.15%); top 470 added of 53,800 (0.87%, patch stage only); trials on the present rev A databases | `revb_eco_bank`, `revb_eco_top` |
-| static IR drop | 1.0% bank, 2.0% top, 3% across the levels | frozen RTL: bank 1.31% (`bank_route_fourth`, 1f2b4c9); first freeze: bank 0.89%; top 3.96%; 4.85% across the levels | `bank_route_third`, 42baa6f; `top_route_second` and `make_signoff_first`, d6b2f48 |
-| routing layers | M1 to M6 bank, M1 to M7 top | bank routed on M2 to M6, no router marker (also `bank_route_fourth`, 1f2b4c9); top routed on M2 to M7 with 5,315 router markers left | `bank_route_third`, 42baa6f; `top_route_second`, d6b2f48 |
-| bank setup and hold after routing | no negative slack at SS, TT, FF | frozen RTL: setup -65.3 ps at SS, output setup -58.2 ps, hold -9.7 ps (FF); first freeze: -108.4, -54.5 and -7.5 ps | `bank_route_fourth`, 1f2b4c9; `bank_route_third`, 42baa6f |
-| clock-pin slew at TT | at most 60 ps | frozen RTL: bank 40.3 ps (`bank_route_fourth`, 1f2b4c9); first freeze: bank 69.4 ps (9 of 6,314 pins); top 117.2 ps (75 of 6,308 pins) | `bank_route_third`, 42baa6f; `top_route_second`, d6b2f48 |
+| static IR drop | 1.0% bank, 2.0% top, 3% across the levels | frozen RTL: bank 0.73% (`bank_route_fifth`, 6f0dfbb), 1.31% before the register files' grid (`bank_route_fourth`, 1f2b4c9); first freeze: bank 0.89%; top 3.96%; 4.85% across the levels | `bank_route_third`, 42baa6f; `top_route_second` and `make_signoff_first`, d6b2f48 |
+| routing layers | M1 to M6 bank, M1 to M7 top | bank routed on M2 to M6, no router marker (also `bank_route_fourth`, 1f2b4c9, and `bank_route_fifth`, 6f0dfbb); top routed on M2 to M7 with 5,315 router markers left | `bank_route_third`, 42baa6f; `top_route_second`, d6b2f48 |
+| bank setup and hold after routing | no negative slack at SS, TT, FF | frozen RTL, fifth pass: setup -95.2 ps at SS, output setup -30.8 ps, hold -4.6 ps (FF) (`bank_route_fifth`, 6f0dfbb); fourth pass: -65.3, -58.2 and -9.7 ps; first freeze: -108.4, -54.5 and -7.5 ps | `bank_route_fourth`, 1f2b4c9; `bank_route_third`, 42baa6f |
+| clock-pin slew at TT | at most 60 ps | frozen RTL: bank 52.3 ps (`bank_route_fifth`, 6f0dfbb), 40.3 ps (`bank_route_fourth`, 1f2b4c9); first freeze: bank 69.4 ps (9 of 6,314 pins); top 117.2 ps (75 of 6,308 pins) | `bank_route_third`, 42baa6f; `top_route_second`, d6b2f48 |
 | top setup and hold after routing | no negative slack at SS, TT, FF | setup -226.6 ps at SS; hold -58.6 ps at SS; flat -226.6 ps and -48.4 ps | `top_route_second`, d6b2f48; `make_signoff_first`, d6b2f48 |
-| port register skew | 58.8 ps from the mean | frozen RTL: bank 40.1 ps (`bank_route_fourth`, 1f2b4c9); first freeze: bank 65.9 ps; top 105.7 ps; flat 722 registers over at SS | `bank_route_third`, 42baa6f; `top_route_second`, d6b2f48; `make_signoff_first`, d6b2f48 |
-| whole sign-off | SIGNOFF PASS at both levels | bank SIGNOFF OPEN; top SIGNOFF FAIL | `bank_route_third`, 42baa6f, and `make_signoff_first`, d6b2f48; `top_route_second`, d6b2f48 |
+| port register skew | 58.8 ps from the mean | frozen RTL: bank 99.2 ps (`bank_route_fifth`, 6f0dfbb), 40.1 ps (`bank_route_fourth`, 1f2b4c9); first freeze: bank 65.9 ps; top 105.7 ps; flat 722 registers over at SS | `bank_route_third`, 42baa6f; `top_route_second`, d6b2f48; `make_signoff_first`, d6b2f48 |
+| whole sign-off | SIGNOFF PASS at both levels | frozen RTL: bank SIGNOFF FAIL, 22 checks passing (`bank_route_fifth`, 6f0dfbb); first freeze: bank SIGNOFF OPEN; top SIGNOFF FAIL | `bank_route_third`, 42baa6f, and `make_signoff_first`, d6b2f48; `top_route_second`, d6b2f48 |
 
 The top is over its planned size. Its eight 128-bit lane rotates (store data at
 E2, load data at E7) and the exact pseudo-LRU, which takes four hit updates a
