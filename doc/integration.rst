@@ -10,16 +10,22 @@ four copies of the bank partition ``lsu_bank`` (``u_bank0`` to ``u_bank3``),
 which you reach only through the top's pins. What the ports do is given in the
 Kowhai-LSU interface, and these notes do not repeat it.
 
-The block is not signed off. Its RTL is frozen at rev A in commit b7c47b0
-(section "RTL freeze" of the Kowhai-LSU design plan), and that RTL has so far
-been synthesized and placed only (run rtl_second_placement). The routed
-figures below come from the RTL of the first freeze, commit 683236e, and each
-table says which RTL a figure rests on. Timing figures through an SRAM are
-estimates, because the SRAMs' Liberty views are generated from the macro sizes
-and not characterised. No make target builds the hand-off views yet (LEF,
-Liberty, netlist, SPEF and SDC of the top). The outline, pins and grid below
-are therefore taken from the flow's settings and from the routed top of run
-top_route_second.
+The block is not signed off. Its RTL was frozen at rev A in commit b7c47b0
+(section "RTL freeze" of the Kowhai-LSU design plan). One change followed at
+the top only (commit 861794c). The miss tracker's ``cmd_tag`` and
+``cmd_fetched`` to the banks are now valid with ``TAGWRITE`` only, and between
+commands they follow the entry being prepared. The change stays inside the
+block, and the bank's RTL is unchanged. The bank of the frozen RTL is routed
+and has had a whole sign-off run (run bank_route_fifth). The top of the frozen
+RTL with the tag change has reached only its global route (run
+top_tree_second), so the top's routed figures below still come from the RTL of
+the first freeze, commit 683236e. Each table says which RTL a figure rests on.
+Timing figures through an SRAM are estimates, because the SRAMs' Liberty views
+are generated from the macro sizes and not characterised. ``make handoff``
+writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) of both
+levels and both revisions, but it has run only on the first freeze's routed
+databases. The outline, pins and grid below are therefore taken from the
+flow's settings and from the routed top of run top_route_second.
 
 Outline
 -------
@@ -55,10 +61,10 @@ freeze this gave 97.74 um for 1,734 crossing nets (run top_spine_height).
      - top_route_second
      - first freeze (683236e)
    * - ``kowhai_lsu``
-     - not recorded
-     - 161,350 um2 at placement
+     - 537.4 x 307.0 um (164,979 um2)
+     - 161,350 um2
      - die at most 165,000 um2
-     - rtl_second_placement
+     - top_frozen_tree, rtl_second_placement
      - frozen (b7c47b0)
    * - ``lsu_bank``
      - 263.1 x 102.3 um (26,922 um2)
@@ -68,14 +74,18 @@ freeze this gave 97.74 um for 1,734 crossing nets (run top_spine_height).
      - first freeze (683236e)
    * - ``lsu_bank``
      - 264.4 x 102.3 um (27,054 um2)
-     - 26,267 um2
+     - 26,267 um2 (48.4% utilization routed)
      - die at most 27,000 um2 (missed by 0.2%)
-     - bank_route_fourth
+     - bank_route_fifth, bank_route_fourth
      - frozen (b7c47b0)
 
-The bank's outline of the frozen RTL is recorded. The top's follows from the
-bank's by the same rules, but its width and height have not been recorded
-on the routed bank. Use the first freeze's top outline for planning only.
+The bank's core of the frozen RTL is sized at the specification's 48%
+projected utilization, which sets its die 0.2% over the goal. The fifth pass
+kept the fourth pass's outline. The top's die of the frozen RTL was recorded
+at its clock tree on the fourth pass's bank, whose outline is the same. The
+die of the top with the tag change (run top_tree_second) has not been
+recorded, and no top of the frozen RTL has been routed in detail. Use the
+frozen RTL's top outline for planning only.
 
 Pins
 ----
@@ -153,11 +163,12 @@ at the top and M1 to M6 in the partitions. The top's detailed router does not
 use M8, and the global router sees M8 only as a layer without capacity, which
 keeps it from treating M7 as the last layer over the banks.
 
-The top's abstract has not been written. Treat M1 to M7 as blocked over the
-whole outline, since the top's port nets run north to south over the banks
-on M7 and its M7 supply straps cover the die. M8 and the layers above are
-yours. The bank's abstract, which the top is built on, blocks each layer that
-carries shapes over the whole bank.
+The top's abstract has been written only in a trial of ``make handoff`` on the
+first freeze's routed top, and none exists for the frozen RTL. Treat M1 to M7
+as blocked over the whole outline, since the top's port nets run north to
+south over the banks on M7 and its M7 supply straps cover the die. M8 and the
+layers above are yours. The bank's abstract, which the top is built on, blocks
+each layer that carries shapes over the whole bank.
 
 Supplies
 --------
@@ -223,8 +234,11 @@ Each bank has M5 straps like the top's and M6 straps at the same figures as
 the top's M6, and the bank's M6 straps are its supply pins. The top's M7
 straps land on them through V6 arrays at a cut pitch of 0.34 um and 0.08 um,
 which the kit's V6 spacing rule needs. The line buffers' M4 supply pins join
-the M5 straps. The extra straps over the mask files came with run
-top_route_third and have not been through a sign-off run.
+the M5 straps. In the frozen RTL's bank, each dirty-bit register file also has
+M5 straps of its own at a quarter of the core pitch (1.35 um), joined to its
+M4 pins and to the M6 straps (run bank_route_fifth). The extra straps over the
+mask files came with run top_route_third and have not been through a sign-off
+run.
 
 The M7 straps are the block's only supply pins. You must run horizontal
 straps of both nets on M8 across the whole outline, with V7 vias onto the
@@ -242,10 +256,10 @@ sources. The drop in your grid down to M7 is not part of the block's budget.
      - run
      - RTL
    * - ``lsu_bank``
-     - 47.9 mW
+     - 48.4 mW
      - one bank, SRAMs at 0.1 mW per kbit
-     - bank_route_third
-     - first freeze
+     - bank_route_fifth
+     - frozen (b7c47b0)
    * - ``kowhai_lsu``
      - 29.7 mW
      - the top's cells and SRAMs, the banks not included
@@ -271,6 +285,12 @@ limits share the 3% as 1.0% in a bank and 2.0% at the top.
      - run
      - RTL
    * - ``lsu_bank``
+     - 1.0%
+     - 0.73%
+     - 0.62%
+     - bank_route_fifth
+     - frozen (b7c47b0)
+   * - ``lsu_bank`` on the core grid alone
      - 1.0%
      - 1.31%
      - 1.17%
@@ -306,7 +326,13 @@ west end of the spine, which the old grid crossed with one or two M5 straps of
 each net. The last row is not a sign-off figure. It comes from OpenROAD's grid
 analysis of the global-route database with an activity of 0.1 on all nets,
 which put the old grid at 4.7% at the same place. Sign-off's IR check has not
-run on the new grid, and the frozen RTL has not been analysed.
+run on the new grid, and the frozen RTL's top has not been analysed.
+
+The bank's drop of the fourth pass stood at the dirty-bit register files,
+which the core grid reached with one or two straps of each net. With their
+own straps, the frozen RTL's bank is within its 1.0% share. The figure for
+both levels added rests on the first freeze's bank (0.89%), since no top of
+the frozen RTL has been routed.
 
 Note that the top's figure rests on the power of the top's cells and
 SRAMs, which leaves out the current that the M7 straps carry down to the
@@ -346,7 +372,7 @@ not from the ``clk`` pin. Your registers that launch into the block or
 capture from it must therefore be clocked one insertion delay after the
 block's ``clk`` pin. The plan's target is 560 ps at SS. The figures below are
 at SS unless a row says otherwise. The targets are those of section "Clock
-trees" of the Kowhai-LSU design plan, except the one marked as sign-off's bar.
+trees" of the Kowhai-LSU design plan, except those marked as sign-off's bar.
 
 .. list-table::
    :header-rows: 1
@@ -361,6 +387,12 @@ trees" of the Kowhai-LSU design plan, except the one marked as sign-off's bar.
      - 567.0 ps
      - no
      - top_route_second
+   * - ``kowhai_lsu`` registers' mean arrival, frozen RTL with the tag change
+     - 560 ps
+     - 616.3 ps (573.8 to 714.3 ps, the tree's estimate), with the banks'
+       pins balanced to it
+     - no
+     - top_tree_second
    * - mean arrival over the registers of both levels
      -
      - 577.4 ps
@@ -399,20 +431,26 @@ trees" of the Kowhai-LSU design plan, except the one marked as sign-off's bar.
      - top_route_second
    * - ``lsu_bank`` insertion delay, mean
      - 280 ps
-     - 279.8 ps
-     - yes
-     - bank_route_third
+     - 256.0 ps (sign-off's ``clock_latency``), 277.0 ps in the fourth pass
+     - no
+     - bank_route_fifth, bank_route_fourth
    * - ``lsu_bank`` register skew
      - 60 ps
-     - 66.0 ps (frozen RTL); 98.5 ps (247.1 to 345.7 ps, first freeze)
+     - 167.2 ps, 66.0 ps in the fourth pass
      - no
-     - bank_route_fourth, bank_route_third
-   * - ``lsu_bank`` insertion delay, mean, frozen RTL
-     - 280 ps
-     - 277.0 ps
+     - bank_route_fifth, bank_route_fourth
+   * - ``lsu_bank`` port registers off the mean
+     - 58.8 ps (sign-off's bar)
+     - 99.2 ps at SS (463 of 4,837 port registers over), 88.1 ps at TT,
+       81.7 ps at FF
+     - no
+     - bank_route_fifth
+   * - ``lsu_bank`` clock-pin slew at TT
+     - 60 ps (sign-off's bar)
+     - 52.3 ps
      - yes
-     - bank_route_fourth
-   * - ``lsu_bank`` gate lead
+     - bank_route_fifth
+   * - ``lsu_bank`` gate lead, first freeze
      - 60 ps
      - 35.7 to 80.6 ps, mean 48.6 ps
      - no
@@ -423,12 +461,19 @@ trees" of the Kowhai-LSU design plan, except the one marked as sign-off's bar.
      -
      - top_route_first
 
-The measured figures in this table rest on the first freeze's RTL. The third
-pass of the top put the registers' mean arrival at 600.7 ps at the clock-tree
-stage, with the banks' registers 5.9 to 20.8 ps after it by the tree's
-estimate (run top_route_third), but that route did not reach sign-off. The
-clock trees of the frozen RTL have not been built, and the insertion delay at
-TT has not been recorded.
+The bank's figures come from the frozen RTL's routed bank, and the top's from
+the first freeze's routed top unless the row says otherwise. The fifth pass's
+bank tree came out much wider than the fourth's, because the tree builder
+clustered the clock gates four to a leaf buffer within 176 um. The flow now
+clusters them ten within 50 um and keeps the bank's clock buffers out of the
+repair, but that tree has not been built through routing, so the bank's
+insertion delay and skew will change. The frozen RTL's top tree delays every
+leaf that leads the registers' mean toward it and leaves late leaves as
+built, so 206 registers stand more than 58.8 ps off the mean. That top has
+not been routed in detail. The gate lead of the frozen RTL has not been
+measured in the bank, and at the top only at the tree of run
+top_tree_balance (mean 51.0 ps, largest 69.5 ps). The insertion delay at TT
+has not been recorded at either level.
 
 Port budgets
 ------------
@@ -518,16 +563,18 @@ of one), though bursts may return in any order. The block uses ``ARID`` 0 to
 and does not act on ``RRESP`` or ``BRESP``. The ring node's address is fixed
 at 1, so two Kowhai-LSU blocks cannot both be reached on one ring.
 
-The budgets are not met yet at the ports (run top_route_second, first
-freeze). Hold fails by 58.6 ps at SS from ``slot_wdata`` and ``axi_rdata`` to
-their first registers, which are clocked up to 106 ps after the mean. Until
-this is closed, those inputs must stay stable for 58.6 ps after the edge.
-After the third pass's global route, whose hold repair saw these inputs,
-hold stood at +9.0 ps at SS and -5.6 ps at FF (run top_route_third), but that
-route did not reach sign-off. The frozen
-RTL's placement misses the slot input budget by 94.1 ps, from ``slot_addr``
-into the line compares ahead of the E1 registers (run rtl_second_placement).
-Output setup on ``scan_out`` from ``u_bank0`` fails by 24.3 ps.
+The budgets are not met yet at the ports. On the first freeze's routed top
+(run top_route_second), hold fails by 58.6 ps at SS from ``slot_wdata`` and
+``axi_rdata`` to their first registers, which are clocked up to 106 ps after
+the mean. Until this is closed, those inputs must stay stable for 58.6 ps
+after the edge. Output setup on ``scan_out`` from ``u_bank0`` fails there by
+24.3 ps. On the frozen RTL's top with the tag change, at its global route on
+the fifth pass's bank (run top_tree_second), the slot inputs miss their
+budget by 227.5 ps into the line compares ahead of the E1 registers, mostly
+wire and buffers from the slot 3 pins at the east end of the north edge.
+Hold there stands at -1.9 ps at SS and -29.0 ps at FF on the slot byte
+enables and write data. That top has not been routed in detail, so its
+figures are not sign-off figures.
 
 Resets
 ------
@@ -618,17 +665,17 @@ capture has been timed or simulated.
      - clock
      - contents
      - flops a chain, first freeze (run make_signoff_first)
-     - flops a chain, frozen RTL (synthesis, not stitched)
+     - flops a chain, frozen RTL
    * - 0 to 15
      - ``clk``
      - chain ``n`` runs through chain ``n mod 4`` of ``u_bank(n div 4)``
      - 1,578 or 1,579
-     - about 1,611 (6,441 flops a bank)
+     - about 1,611 (6,441 flops a bank, stitched in run bank_route_fifth)
    * - 16 to 19
      - ``clk``
      - the top's ``clk`` flops
      - 1,548 or 1,549
-     - about 1,661 (6,754 flops at the top)
+     - about 1,661 (6,754 flops at the top, synthesis of the freeze)
    * - 20
      - ``ring_clk``
      - the top's ``ring_clk`` flops
@@ -649,7 +696,8 @@ The scan shift simulation passed through all 21 chains of the routed top
 (run make_signoff_first, first freeze), with ``scan_en``, ``test_mode`` and
 both resets held high and both clocks from one source. That is the only
 condition under which shift has been checked. It has not run on the frozen
-RTL, whose chains have not been stitched.
+RTL, whose top has not been routed, and the chain lengths of its stitched
+bank and top have not been recorded.
 
 Rev A and rev B
 ---------------
@@ -685,21 +733,23 @@ revisions. The Kowhai-LSU interface describes rev A only. Rev B's rules are
 in the Rev B RTL patches document, sections "Forced drains two entries before
 full" and "Shared load pass in a cluster".
 
-Rev B has not been built. The bank's ECO was tried on the first freeze's
-routed bank, where it added 48 cells and removed 49 (0.15% of 31,971 against
-the 1% limit), routed with no marker and passed the equivalence, RTL, frozen,
-placement and goals checks, with setup 30 ps worse at the patched register
-(-135.2 ps at SS on the flow's extraction, run revb_eco_bank). The top's ECO
-has a proved patch of 470 added and 145 removed cells against a limit of 538
-but has not been placed or routed (run revb_eco_top). Neither level has had a
-whole sign-off run in rev B.
+Rev B's bank ECO runs on rev A's routed bank of the frozen RTL. Its patch
+adds 39 cells and removes 33 (0.12% against the 1% limit), and every changed
+register is proved. Its first routes stopped at DRT-1231 on a scan flop's
+pin, because rev A's route had split that net's wire on a gcell line across
+the pin. The ECO route now routes again every net whose wire rev A's route
+split on a gcell line across its own pins, and the bank then routed. Rev B's
+bank has a routed database and a whole sign-off run, both recorded
+in run revb_eco_bank. The top's ECO has a proved patch of 470 added and 145
+removed cells against a limit of 538 but has not been placed or routed (run
+revb_eco_top), so rev B's top has no database and no sign-off run.
 
 Open misses
 -----------
 
 The items below are open, and each stands in the sign-off pending list with
-its figure. The layout items rest on the first freeze's RTL unless the row
-says otherwise.
+its figure. The bank's items rest on the frozen RTL, and the top's layout
+items on the first freeze's RTL, unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -711,38 +761,63 @@ says otherwise.
      - state
    * - ``lsu_bank:slack``
      - bank setup and hold
-     - setup -108.4 ps at SS on 859 of 14,333 endpoints (-25.6 ns in all),
-       from ``rst_n`` and ``frz_in`` to the gate copies' enables and through
-       the freeze select to the data SRAMs. Output setup -54.5 ps on 67 of
-       345 outputs, the store flag to ``res_data`` in a frozen cycle. Hold
-       -7.5 ps at FF on two ``fill_data`` inputs to a data SRAM.
-     - bank_route_third
+     - setup -95.2 ps at SS on 327 of 14,679 endpoints (-6.82 ns in all), from
+       ``cmd_op`` into data SRAM 0's address, with the SRAM's clock 37 ps
+       ahead of the reference register against the 25 ps built at the tree.
+       Register paths such as ``u_control.waiting`` to ``current_forward``
+       miss by up to 72.0 ps from the tree's register skew. Output setup -30.8
+       ps on 14 of 347 outputs, ``current_forward`` to ``res_data``. Hold -4.6
+       ps at FF on 12 scan inputs of store-buffer entries.
+     - bank_route_fifth
      - open
    * - ``lsu_bank:clocks``
-     - bank clock-pin slew and port register skew
-     - slew 69.4 ps at TT against 60 ps on 9 of 6,314 pins, behind a gate
-       copy whose registers span 47 um. Port skew 65.9 ps at SS against
-       58.8 ps on 10 of 4,794 port registers.
-     - bank_route_third
+     - bank port register skew
+     - port skew 99.2 ps at SS against 58.8 ps on 463 of 4,837 port registers
+       (88.1 ps at TT, 81.7 ps at FF), register skew 167.2 ps, since the tree
+       builder clustered the clock gates four to a leaf buffer within 176 um.
+       A tree trial with ten gates within 50 um spread the registers from 212
+       to 381 ps at the estimate, against 219 to 482 ps, and has not been
+       routed.
+     - bank_route_fifth
      - open
-   * - ``lsu_bank:electrical``
-     - bank signal slew
-     - over the 320 ps limit on 39 pins at SS and 53 at FF, worst 343.5 ps,
-       on the enables and the ``test_mode`` net of the 715 clock gates, with
-       no repair after routing
-     - bank_route_third
+   * - ``lsu_bank:goals``
+     - bank outline
+     - die 27,054 um2 against the 27,000 um2 goal. The core is sized at the
+       specification's 48% projected utilization (26,267 um2, 48.4% routed),
+       which sets the die 0.2% over, and 48% is kept.
+     - bank_route_fifth
      - open
    * - ``lsu_bank:record``
      - bank sign-off record
      - no record row, since the bank is not yet a sign-off candidate
-     - bank_route_third
+     - bank_route_fifth
+     - open
+   * - ``lsu_bank_revb:slack``
+     - rev B bank setup and hold
+     - rev B on the fourth pass's bank. Setup -118.1 ps at SS on 469 of 14,673
+       endpoints (-7.80 ns in all), from ``cmd_op[1]`` to the patched
+       ``u_control.region_held[3]``, since the ECO places the rev B cone as
+       synthesized and neither sizes nor buffers it. Output setup -58.6 ps on
+       50 of 347 outputs and hold -9.9 ps at FF on seven ``fill_data`` inputs,
+       as in rev A.
+     - revb_eco_bank
+     - open
+   * - ``lsu_bank_revb:goals``
+     - rev B bank outline
+     - die 27,054 um2 against 27,000 um2, rev A's frozen outline
+     - revb_eco_bank
+     - open
+   * - ``lsu_bank_revb:record``
+     - rev B bank sign-off record
+     - no record row, since the rev B bank is not a sign-off candidate
+     - revb_eco_bank
      - open
    * - ``kowhai_lsu:routing``
      - top routing
      - 27 of 30 routing items fail, with 5,315 router markers (4,768 in the
-       spine) and 611 shorts after a detailed route stopped at two
-       iterations. The third pass ended iteration 0 with 25,081 markers
-       and iteration 1 with 4,815, and did not finish.
+       spine) and 611 shorts after a detailed route stopped at two iterations.
+       The third pass, at a placement density of 0.40, ended iteration 0 with
+       25,081 markers against 25,029.
      - top_route_second, top_route_third
      - open
    * - ``kowhai_lsu:ir``
@@ -770,7 +845,10 @@ says otherwise.
        all), the request decode from ``u_request.e1_addr`` to ``req_pass``.
        Output setup -24.3 ps on 4 of 757 outputs, ``u_bank0/scan_out`` to
        ``scan_out``. Hold -58.6 ps at SS, -53.2 ps at TT and -53.5 ps at
-       FF from ``slot_wdata`` and ``axi_rdata`` to their first registers.
+       FF from ``slot_wdata`` and ``axi_rdata`` to their first registers. The
+       stage scripts now read the constraints after the parasitics, which the
+       hold repair needs to see these inputs, but no whole build has run with
+       them.
      - top_route_second
      - open
    * - ``kowhai_lsu:clocks``
@@ -789,7 +867,8 @@ says otherwise.
      - open
    * - ``kowhai_lsu:levels``
      - hierarchy check
-     - fails because the bank's whole run is OPEN
+     - fails because the bank's whole run of the first freeze (run
+       bank_route_third) was OPEN
      - top_route_second
      - open
    * - ``kowhai_lsu:record``
@@ -799,8 +878,9 @@ says otherwise.
      - open
    * - ``top_cells``
      - size of the top
-     - 46,272 synthesized cells against 18,000 planned, frozen RTL
-     - rtl_second_placement
+     - 46,272 synthesized cells at the freeze and 45,559 with the tag change,
+       against 18,000 planned
+     - rtl_second_placement, top_tree_second
      - open
    * - ``flat_timing``
      - timing across both levels
@@ -818,12 +898,15 @@ says otherwise.
      - open
    * - ``bank_utilization``
      - bank utilization
-     - 48.1% against 48%
-     - bank_route_third
+     - 48.4% against 48% by the flow's report (48.2% in the fourth pass). The
+       project's target check has not run on the frozen RTL's bank and read
+       48.1% on the first freeze's.
+     - bank_route_fifth
      - open
    * - ``ir_drop_total``
      - IR drop across both levels
-     - 4.85% on ``VDD`` and 4.19% on ``VSS`` against 3%
+     - 4.85% on ``VDD`` and 4.19% on ``VSS`` against 3%, the top's 3.96%
+       and the first freeze's bank at 0.89%
      - make_signoff_first
      - open
    * - ``make_signoff_from_empty``
@@ -836,15 +919,25 @@ says otherwise.
      - setup at placement, frozen RTL
      - top -94.1 ps at SS against -59 ps, ``slot_addr`` into the line
        compares ahead of E1. Spine back -11.0 ps into the return stage's
-       lane gates. The bank's -30.6 ps is within its target.
-     - rtl_second_placement
+       lane gates. The bank's -30.6 ps is within its target. With the tag
+       change and the balanced tree on the fifth pass's bank, the tree's
+       repair ends at -227.6 ps on the slot inputs' class, about 540 ps of it
+       wire and buffers from the slot 3 pins.
+     - rtl_second_placement, top_tree_second
      - open
    * - ``clock_tree_targets``
      - the plan's clock-tree targets
-     - bank skew 98.5 ps against 60 ps, top skew 171.5 ps against 100 ps,
-       top insertion 567.0 ps against 560 ps, gate lead up to 107.8 ps
-       against 60 ps. No tree of the frozen RTL has been built.
-     - bank_route_third, top_route_second
+     - bank register skew 167.2 ps against 60 ps with a mean of 256.0 ps
+       against 280 ps, and port skew 99.2 ps (frozen RTL). A bank tree with
+       the gates ten within 50 um and the clock buffers kept out of the repair
+       spread the registers over 64 ps at the tree's estimate and has not been
+       built. Top skew 171.5 ps against 100 ps, top insertion 567.0 ps against
+       560 ps and gate lead up to 107.8 ps against 60 ps (first freeze). The
+       frozen RTL's top puts its registers at 573.8 to 714.3 ps at the tree's
+       estimate, mean 616.3 ps against 560 ps, with 206 more than 58.8 ps off
+       the mean. Neither tree of the frozen RTL's top has been measured after
+       routing.
+     - bank_route_fifth, top_route_second, top_tree_second
      - open
    * - ``review_open``
      - open findings of the design review
@@ -857,16 +950,11 @@ says otherwise.
      - open
    * - ``mutant_survivors``
      - bench strength
-     - surviving mutants 95, 96, 100 and 108 of the bank and 14, 19, 90,
-       91, 102 and 106 of the top, frozen RTL. Both levels pass their
-       mutant bars.
-     - sign-off mutants at 598a339
-     - open
-   * - ``reference_model_cases``
-     - reference model self-test
-     - nine of the fourteen reference cases still hold the four-entry
-       tracker's counts and fail
-     - none
+     - surviving mutants 95, 96, 100 and 108 of the bank and 90, 91, 102 and
+       106 of the top, frozen RTL. Mutant 91 delays one refill by a cycle in a
+       case that the cost model leaves out, and the others are argued
+       equivalent at the ports but not proved.
+     - sign-off mutants at 598a339 and 861794c
      - open
    * - ``revb_top_eco``
      - rev B at the top
@@ -876,14 +964,19 @@ says otherwise.
      - open
    * - ``revb_signoff``
      - rev B sign-off
-     - no whole sign-off run at either level. ``make signoff`` does not yet
-       run the ECO stages.
+     - no whole sign-off run of the rev B top. The rev B bank of the frozen
+       RTL is routed and has a whole sign-off run, whose misses are the
+       ``lsu_bank_revb`` rows.
      - revb_eco_bank
      - open
    * - ``handoff_views``
      - hand-off views
-     - no make target builds the GDS, LEF, Liberty at SS, TT and FF,
-       netlists, SPEF and SDC of both levels and revisions
+     - ``make handoff`` has run only on the first freeze's routed databases
+       (rev A, all ten files a level), not on the frozen RTL's routed levels.
+       Rev B's top has no database to write views from. The shift-mode SDC,
+       read in OpenROAD, leaves the registers behind the clock gates without a
+       rising clock (``test_mode`` held at 1), which the target reports as a
+       warning.
      - none
      - open
    * - ``release_1_0``
@@ -892,7 +985,17 @@ says otherwise.
        not run both revisions from a clean checkout
      - none
      - open
+   * - ``make_final_refresh``
+     - views from a current database
+     - after the bank's finish stage was remade, one invocation of
+       ``make route-bank views-bank`` wrote its views from the stale
+       ``final.odb``.
+       ``views-bank`` now brings ``final.odb`` and ``final.gds`` up to date,
+       but the cause in the finish rule has not been found.
+     - bank_route_fourth, bank_route_fifth
+     - open
 
 The items that reach your side are the port hold, the port registers'
 spread and the insertion delay (which set the clock you must deliver), the
-top's IR drop, DRC and LVS, and the missing hand-off views.
+top's IR drop, DRC and LVS, and the hand-off views of the frozen RTL, which
+have not been written.
