@@ -275,31 +275,6 @@ if {[dict size $block_clocks] > 0} {
     }
     close $balance
 
-    # Keep the repair off the clock trees' buffers
-    # The setup repair swapped the root's delay buffers and some of the
-    # tree's buffers to SLVT, which took about 230 and 90 ps off the
-    # registers' clock and left the blocks that late. Every buffer from the
-    # clock ports down to the gates, registers and blocks stays as built.
-    set nets {}
-    foreach clock [all_clocks] {
-        foreach source [get_property $clock sources] {
-            lappend nets [[$block findBTerm [get_full_name $source]] getNet]
-        }
-    }
-    set kept 0
-    while {[llength $nets] > 0} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-                $inst setDoNotTouch 1
-                incr kept
-                lappend nets [[$inst findITerm Y] getNet]
-            }
-        }
-    }
-    puts "Kept $kept clock buffers out of the repair"
     puts "Hung [dict size $block_clocks] hardened blocks on their own trunk"
 }
 
@@ -372,6 +347,33 @@ dict for {name pins} $macro_clocks {
 }
 close $balance
 puts "Hung [dict size $macro_clocks] macros on the tree above the clock gates"
+
+# Keep the repair off the clock trees' buffers
+# The setup repair swapped the top's root delay buffers and some of its
+# tree's buffers to SLVT, which took about 230 and 90 ps off the registers'
+# clock and left the blocks that late, and it swapped the bank's root buffer
+# (bank_route_fifth). Every buffer from the clock ports down to the gates,
+# registers, macros and blocks stays as built.
+set nets {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend nets [[$block findBTerm [get_full_name $source]] getNet]
+    }
+}
+set kept 0
+while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr kept
+            lappend nets [[$inst findITerm Y] getNet]
+        }
+    }
+}
+puts "Kept $kept clock buffers out of the repair"
 
 # Run the level's own adjustments of the built tree
 if {[info exists clock_tree_adjust_script]} {

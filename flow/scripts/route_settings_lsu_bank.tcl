@@ -31,6 +31,11 @@ set clock_buffers {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_wire_layer M5
 
+# The tree builder takes the clock gates for macros and clustered them four
+# to a leaf buffer within 176 um, which spread the registers' clock over
+# 167 ps (bank_route_fifth). They are grouped ten within 50 um, as at the top.
+set clock_tree_options {-macro_clustering_size 10 -macro_clustering_max_diameter 50}
+
 # Macro clocks
 # A tap must lead the target by the feeder and the driver, 80 ps, and by
 # 0.5 ps for every micron from the tap to the clock pin, as measured on the
