@@ -120,6 +120,20 @@ same scan-stitched database (a trial outside make), spread the registers
 from 212.1 to 380.6 ps (mean 279.1 ps, 361 over 58.8 ps), needed 2,154 hold
 buffers against 2,511, and ended its repair at -53.9 ps.
 
+A second trial added the other cause: every clock buffer from the port
+down to the gates, registers and macros is kept out of the repair at both
+levels, as the top had kept its own (commit 478e730). From the same
+scan-stitched database, with both changes, the tree spread the registers
+from 277.4 to 341.1 ps at its estimate (mean 297.4 ps, none more than
+58.8 ps off it and 74 more than 29.4 ps), the repair ended at -32.9 ps
+(TNS -1,346 ps) with 2,282 hold buffers, and its global route, run outside
+make on that database, ended its repair at -47.7 ps (TNS -1,481 ps) against
+-97.7 ps (TNS -5,805 ps) in this pass, with hold +26.0 and +6.5 ps and 264
+hold buffers. Both changes are committed for the next pass, so the next
+build redoes the bank from its tree. The spreads above come from a probe
+that reads the tree stage's database with the clock wires at M5's
+resistance, as the tree stage does.
+
 The data SRAM 0's clock again came out earlier at sign-off than the tree had
 built it: on target at the tree (285.7 ps) and 37 ps ahead of the reference
 register at sign-off with both arrivals read late. Its driver stands 36 um
