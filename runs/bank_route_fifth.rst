@@ -110,15 +110,15 @@ the same tree script. Its log shows the cause: the tree builder takes the
 clock gates for macros and clustered them four to a leaf buffer within
 176 um, the whole width of the bank's logic (``CTS-0029``), so a leaf buffer
 drives gate copies up to 52 um apart, and a level-4 buffer drives 23 pins.
-On the placement estimates the registers spread from 219.1 to 481.7 ps
-(mean 303.6 ps, 1,085 more than 58.8 ps off it). The setup repair also
+On the tree stage's estimates the registers spread from 209.5 to
+371.4 ps (mean 281.9 ps, 473 more than 58.8 ps off it). The setup repair also
 swapped the root buffer to SLVT, since at the bank no clock buffer is kept
 out of the repair (the top keeps its own). The top's tree run
 (``top_tree_balance``) found the same clustering and groups its gates ten
 to a cluster within 50 um. A tree of this bank with that setting, from the
 same scan-stitched database (a trial outside make), spread the registers
-from 212.1 to 380.6 ps (mean 279.1 ps, 361 over 58.8 ps), needed 2,154 hold
-buffers against 2,511, and ended its repair at -53.9 ps.
+from 206.5 to 319.5 ps (mean 265.2 ps, none over 58.8 ps), needed 2,154
+hold buffers against 2,511, and ended its repair at -53.9 ps.
 
 A second trial added the other cause: every clock buffer from the port
 down to the gates, registers and macros is kept out of the repair at both
