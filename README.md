@@ -46,9 +46,10 @@ clustered the clock gates four to a leaf within 176 um: port skew 99.2 ps
 against 58.8 ps (the clocks check, which passed before, fails), register
 skew 167.2 ps, and setup -95.2 ps at SS on `cmd_op` into data SRAM 0. A tree
 trial with the gates ten within 50 um and every clock buffer kept out of the
-repair spread the registers over 64 ps and ended its repair at -32.9 ps;
-that setting is committed and makes the next build redo the bank from its
-tree. The die stays 27,054 um2 against the 27,000 um2 goal at the
+repair spread the registers over 64 ps, ended its repair at -32.9 ps and
+its global route's at -47.7 ps (-97.7 ps in the fifth pass); that setting
+is committed (478e730) and makes the next build redo the bank from its
+tree, so the recorded bank predates it. The die stays 27,054 um2 against the 27,000 um2 goal at the
 specification's 48% (48.4% routed).
 
 The top of the frozen RTL with the tag change and a tree balanced at its
