@@ -477,3 +477,63 @@ Not run or not checked
 * The bench was not given rev B's rules, so bench, gatesim, coverage,
   mutants, power and ir have not judged rev B.
 * ``--record`` was not run, since the run is not a sign-off candidate.
+
+On the fifth-pass bank
+----------------------
+
+Rev B was built again on the routed bank of ``bank_route_fifth`` with the
+same stages (``make revb-bank REVB_THREADS=8``, then ``make
+revb-compare-lsu_bank``), after two changes:
+
+* The bench runs of ``designs/lsu_bank_revb.json`` and
+  ``designs/kowhai_lsu_revb.json`` are rev A's twelve, each with ``+rev=b``,
+  so the reference model takes rev B's drain and shared-load rules. On rev
+  B's RTL all 15 bench items pass (``signoff run signoff/lsu_bank_revb.toml
+  --only design,bench``, 236 s), with throughput 101.6%.
+* A port that the patch names is taken through rev A's input buffer when it
+  is an input with exactly one, so no new gate loads the port's own net.
+
+The patch was derived again from the two netlists: 6 endpoints changed,
+the six patched endpoints proved equal to rev B's netlist, and 39 cells
+added, 34 removed, 6 pins rewired, 25 existing nets touched. The proofs of
+the unchanged endpoints stopped at their 1,800 s limit with 151 groups
+undecided, so those endpoints rest on simulation in the patch script and
+on sign-off's ``equiv`` below. The route took 55 nets off whose wires
+rev A's route had split on a gcell line across their own pins, legalized
+the 39 cells with every other cell locked, and routed 127 nets again; the
+detailed router converged with 382, 42, 53 and 0 markers in 33 minutes at
+eight threads, with no antenna violation. The finish stage read setup
+-115.8 ps at SS (rev A's finish -97.0 ps) and hold -4.6 ps at FF (as rev A).
+
+::
+
+    eco_compare: lsu_bank: cells of the start database (fill aside)  32699
+    eco_compare: lsu_bank: limit (1%)                              326
+    eco_compare: lsu_bank: added                                     39
+    eco_compare: lsu_bank: removed                                   34
+    eco_compare: lsu_bank: resized                                   0
+    eco_compare: lsu_bank: moved                                     0
+    eco_compare: lsu_bank: added, resized or moved                   39 (0.12%)
+    eco_compare: lsu_bank: new registers                             0
+    eco_compare: lsu_bank: PASS
+
+The whole run, ``signoff run signoff/lsu_bank_revb.toml -j 5`` (40 minutes),
+ends::
+
+    SIGNOFF FAIL lsu_bank_revb (not signed off): 23 passed; failed: power, ir,
+    clocks; open: slack, goals, record; not applicable: lock, antenna, rebuilt,
+    levels, faults
+
+Power and ir could not find their workload, since the configuration still
+named the plain run ``test=workload``; with ``test=workload,rev=b`` both
+pass (``--only power,ir``, 15 minutes: 48.4 mW, drop 0.73% on VDD and 0.62%
+on VSS). Clocks fails on rev A's tree, with the same port skew (99.2 ps).
+Slack reads setup -114.1 ps at SS (``cmd_op[1]`` to ``u_control.held``,
+341 endpoints, -7.67 ns; rev A -95.2 ps, 327 endpoints), output setup
+-31.4 ps and hold -4.6 ps at FF, and goals the frozen outline. Every other
+check passes, among them frozen (ports, pins, pin order, outline and clock
+tree unchanged), equiv (6,441 of 6,441 registers and 347 of 347 outputs
+proved equal to rev B's synthesis), bench (15 of 15), gatesim, coverage,
+mutants, electrical (the port buffers too), routing, drc and lvs.
+``make handoff-revb-lsu_bank`` built and checked the ten hand-off files of
+rev B's bank.

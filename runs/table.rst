@@ -373,6 +373,24 @@ timing model and are estimates.
      -
      - 0 router
      - 48.1%
+   * - ``revb_eco_bank``, on the fourth-pass bank (split wires routed again)
+     - lsu_bank
+     - rev B ECO to GDS and views
+     - -119.1
+     - -9,249
+     - -10.3
+     -
+     - 0 router
+     - 48.2%
+   * - ``revb_eco_bank``, on the fifth-pass bank
+     - lsu_bank
+     - rev B ECO to GDS and views
+     - -115.8
+     - -8,307
+     - -4.6
+     -
+     - 0 router
+     - 48.4%
    * - ``revb_eco_top``, trial on rev A's routed top
      - kowhai_lsu
      - rev B patch stage (470 cells added, proved)
