@@ -102,12 +102,19 @@ The top's layout figures below still come from the RTL of the first freeze
   each stage has been built from empty by the same make targets.
 
 Rev B's two changes are ECO stages on the routed databases
-(`eco/revb/README.rst`). On the present rev A bank (`runs/revb_eco_bank.rst`)
-the bank's ECO adds 48 cells and removes 49 (0.15% of 31,971 against 1%),
-routes with no marker, and passes `equiv`, `rtl`, `frozen`, `placement` and
-`goals` of `signoff/lsu_bank_revb.toml`; its setup is 30 ps worse at the patched
-register. The top's ECO has run only its patch stage (`runs/revb_eco_top.rst`): a
-proved patch of 470 added and 145 removed cells against a limit of 538.
+(`eco/revb/README.rst`, `runs/revb_eco_bank.rst`, commit cec304a). On the
+fifth-pass bank the bank's ECO adds 39 cells and removes 34 (0.12% of
+32,699 against 1%), routes with no marker after the stage reroutes the nets
+whose wires rev A's route had split across their own pins (the DRT-1231
+stop of the last attempt), and its whole sign-off run is SIGNOFF FAIL with
+23 checks passing: bench 15 of 15 with rev B's rules (`+rev=b`, throughput
+101.6%), equiv, frozen, electrical, routing, drc and lvs among them; power
+(48.4 mW) and ir (0.73%) pass in a run of their own once the configuration
+named the rev B workload; clocks fails on rev A's tree, and setup is
+-114.1 ps at SS. `make handoff-lsu_bank handoff-revb-lsu_bank` builds and
+checks the bank's ten hand-off files of each revision. The top's ECO has
+run only its patch stage (`runs/revb_eco_top.rst`): a proved patch of 470
+added and 145 removed cells against a limit of 538, on the first freeze.
 
 After these runs the stage scripts were changed to read the constraints
 after the parasitics, since the flow had referred the top's input ports to
@@ -181,9 +188,9 @@ Open:
   first freeze), a converged detailed route of the top, and
   `make signoff` from an empty build folder within about five and a half
   hours;
-- rev B at the top beyond its proved patch, whole sign-off runs of both
-  rev B levels, `make signoff` with the ECO stages, the hand-off views of
-  the frozen RTL and of rev B (the target stands) and release 1.0; the integration notes stand, but most of their
+- rev B at the top beyond its proved patch and its whole sign-off run,
+  `make signoff` with the ECO stages, the top's hand-off views of both
+  revisions and release 1.0; the integration notes stand, but most of their
   layout figures come from the first freeze's routed levels.
 
 Closed in the second freeze's work: the eight-entry miss tracker, the
@@ -215,7 +222,7 @@ that holds that record.
 | partition utilization | 48% | frozen RTL: 48.4% routed in the fifth pass (48.2% in the fourth), die 27,054 um2 against the 27,000 um2 goal; first freeze 48.1% | `bank_route_fifth`, 6f0dfbb; `bank_route_fourth`, 1f2b4c9; `bank_route_third`, 42baa6f |
 | channels between partitions | at most 8 um | 4.32 um | `scripts/check_floorplan.py` on the top |
 | global-route overflow | none | bank 0, top 0 at placement | `bank_depth24`; `top_placement_depth24` run 4 and `top_route_guard`, 4f110b7 |
-| rev B cells per ECO | at most 1% of the level | bank 48 added of 31,971 (0.15%); top 470 added of 53,800 (0.87%, patch stage only); trials on the present rev A databases | `revb_eco_bank`, `revb_eco_top` |
+| rev B cells per ECO | at most 1% of the level | bank 39 added of 32,699 (0.12%) on the fifth-pass bank; top 470 added of 53,800 (0.87%, patch stage only, first freeze) | `revb_eco_bank`, cec304a; `revb_eco_top` |
 | static IR drop | 1.0% bank, 2.0% top, 3% across the levels | frozen RTL: bank 0.73% (`bank_route_fifth`, 6f0dfbb), 1.31% before the register files' grid (`bank_route_fourth`, 1f2b4c9); first freeze: bank 0.89%; top 3.96%; 4.85% across the levels | `bank_route_third`, 42baa6f; `top_route_second` and `make_signoff_first`, d6b2f48 |
 | routing layers | M1 to M6 bank, M1 to M7 top | bank routed on M2 to M6, no router marker (also `bank_route_fourth`, 1f2b4c9, and `bank_route_fifth`, 6f0dfbb); top routed on M2 to M7 with 5,315 router markers left | `bank_route_third`, 42baa6f; `top_route_second`, d6b2f48 |
 | bank setup and hold after routing | no negative slack at SS, TT, FF | frozen RTL, fifth pass: setup -95.2 ps at SS, output setup -30.8 ps, hold -4.6 ps (FF) (`bank_route_fifth`, 6f0dfbb); fourth pass: -65.3, -58.2 and -9.7 ps; first freeze: -108.4, -54.5 and -7.5 ps | `bank_route_fourth`, 1f2b4c9; `bank_route_third`, 42baa6f |
