@@ -775,9 +775,11 @@ items on the first freeze's RTL, unless the row says otherwise.
      - port skew 99.2 ps at SS against 58.8 ps on 463 of 4,837 port registers
        (88.1 ps at TT, 81.7 ps at FF), register skew 167.2 ps, since the tree
        builder clustered the clock gates four to a leaf buffer within 176 um.
-       A tree trial with ten gates within 50 um spread the registers from 212
-       to 381 ps at the estimate, against 219 to 482 ps, and has not been
-       routed.
+       Tree trials spread the registers from 206.5 to 319.5 ps with the
+       gates ten within 50 um, and from 277.4 to 341.1 ps with the clock
+       buffers also kept out of the repair, against 209.5 to 371.4 ps in this
+       pass. Both settings are committed for the next pass, which has not
+       been routed.
      - bank_route_fifth
      - open
    * - ``lsu_bank:goals``
@@ -794,12 +796,16 @@ items on the first freeze's RTL, unless the row says otherwise.
      - open
    * - ``lsu_bank_revb:slack``
      - rev B bank setup and hold
-     - rev B on the fourth pass's bank. Setup -118.1 ps at SS on 469 of 14,673
-       endpoints (-7.80 ns in all), from ``cmd_op[1]`` to the patched
-       ``u_control.region_held[3]``, since the ECO places the rev B cone as
-       synthesized and neither sizes nor buffers it. Output setup -58.6 ps on
-       50 of 347 outputs and hold -9.9 ps at FF on seven ``fill_data`` inputs,
-       as in rev A.
+     - rev B on the fifth pass's bank. Setup -114.1 ps at SS on 341 of
+       14,679 endpoints (-7.67 ns in all), from ``cmd_op[1]`` to
+       ``u_control.held``. Output setup -31.4 ps on 15 of 347 outputs and hold
+       -4.6 ps at FF on 12 scan inputs, as in rev A.
+     - revb_eco_bank
+     - open
+   * - ``lsu_bank_revb:clocks``
+     - rev B bank port register skew
+     - port skew 99.2 ps at SS against 58.8 ps, rev A's tree unchanged by
+       the ECO
      - revb_eco_bank
      - open
    * - ``lsu_bank_revb:goals``
@@ -964,16 +970,16 @@ items on the first freeze's RTL, unless the row says otherwise.
      - open
    * - ``revb_signoff``
      - rev B sign-off
-     - no whole sign-off run of the rev B top. The rev B bank of the frozen
-       RTL is routed and has a whole sign-off run, whose misses are the
-       ``lsu_bank_revb`` rows.
+     - no whole sign-off run of the rev B top. The rev B bank on the
+       fifth-pass bank is routed and has a whole sign-off run, SIGNOFF FAIL
+       with 23 checks passing, whose misses are the ``lsu_bank_revb`` rows.
      - revb_eco_bank
      - open
    * - ``handoff_views``
      - hand-off views
-     - ``make handoff`` has run only on the first freeze's routed databases
-       (rev A, all ten files a level), not on the frozen RTL's routed levels.
-       Rev B's top has no database to write views from. The shift-mode SDC,
+     - ``make handoff-lsu_bank handoff-revb-lsu_bank`` builds and checks the
+       bank's ten files at both revisions from the fifth-pass bank and its rev
+       B ECO. The top's views of either revision wait for a routed top. The shift-mode SDC,
        read in OpenROAD, leaves the registers behind the clock gates without a
        rising clock (``test_mode`` held at 1), which the target reports as a
        warning.
