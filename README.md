@@ -198,7 +198,12 @@ request decode's class at placement (+143.9 ps against +60 ps), the review of
 the changed plan (DR-14 to DR-31, fourteen fixed), the bench, coverage and
 mutants on the frozen RTL, CI within its 20-minute aim on an idle machine
 (1,059 s on a clean clone of e23c1cd, `runs/ci_parallel.rst`), content-based
-rebuilds, and the bank's rev B ECO trial (`runs/revb_eco_bank.rst`).
+rebuilds, and the bank's rev B ECO trial (`runs/revb_eco_bank.rst`). Since
+then: the bank's static drop within its 1.0% and no slew miss
+(`bank_route_fifth`), the top's `cmd_tag` class (`top_tree_second`), the rev
+B bank routed on rev A's routed bank with a whole sign-off run and its bench
+under rev B's rules (`revb_eco_bank`), and the bank's hand-off views of both
+revisions.
 
 ## Targets and results
 
