@@ -627,13 +627,15 @@ arrival, lead is the registers' mean arrival behind their gate's clock pin.
    * - ``lsu_bank``
      - register skew
      - 60 ps
-     - 66.0 ps (frozen RTL); 98.5 ps (247.1 to 345.7 ps, first freeze)
-     - bank_route_fourth, bank_route_third
+     - 167.2 ps (fifth pass, gates clustered within 176 um); 66.0 ps (frozen
+       RTL, fourth pass); 98.5 ps (247.1 to 345.7 ps, first freeze)
+     - bank_route_fifth, bank_route_fourth, bank_route_third
    * - ``lsu_bank``
      - insertion delay, mean
      - 280 ps
-     - 277.0 ps (frozen RTL); 279.8 ps (first freeze)
-     - bank_route_fourth, bank_route_third
+     - 256.0 ps (fifth pass); 277.0 ps (frozen RTL, fourth pass); 279.8 ps
+       (first freeze)
+     - bank_route_fifth, bank_route_fourth, bank_route_third
    * - ``lsu_bank``
      - gate lead
      - 60 ps
@@ -671,6 +673,12 @@ arrival, lead is the registers' mean arrival behind their gate's clock pin.
      - 612.6 ps, with the banks' registers -16.2 to +15.2 ps off it (tree
        estimate)
      - top_frozen_tree
+   * - ``kowhai_lsu``
+     - register skew and mean, frozen RTL with the leaf balance
+     - 100 ps, 560 ps
+     - 140.5 ps (573.8 to 714.3 ps), mean 616.3 ps (tree estimate), 206
+       registers more than 58.8 ps off the mean
+     - top_tree_second
 
 Nearly every register of the bank is gated (6,297 of 6,314), so the bank's
 skew lies in the tree above the gates and in the copies' leads. At the top,
