@@ -694,7 +694,12 @@ tree's repair, 1,333 in the top's scratch global route; on the frozen RTL
 1,995 in the bank's tree and 167 at its global route, 1,271 in the top's
 tree and 1,096 at its global route). The bank's tree of the frozen RTL
 passes sign-off's clock check (port skew 40.1 ps, clock-pin slew 40.3 ps at
-TT).
+TT). The tree builder takes the clock gates for macros and by default
+clusters them four to a leaf buffer within 176 um, which spread the fifth
+pass's bank over 167.2 ps; both levels now cluster them ten within 50 um,
+and every clock buffer stays out of the timing repair. At the top a hook
+then delays each leaf that leads the registers' mean; it cannot speed a
+late leaf, so those remain.
 
 Sizes
 -----
