@@ -536,4 +536,5 @@ tree unchanged), equiv (6,441 of 6,441 registers and 347 of 347 outputs
 proved equal to rev B's synthesis), bench (15 of 15), gatesim, coverage,
 mutants, electrical (the port buffers too), routing, drc and lvs.
 ``make handoff-revb-lsu_bank`` built and checked the ten hand-off files of
-rev B's bank.
+rev B's bank. The routed rev B bank is drawn in ``lsu_bank_revb_route.png``
+(fill included), which matches rev A's outline and macros.

@@ -530,4 +530,5 @@ The frozen RTL's routed bank of ``bank_route_fourth`` is drawn in
 ``lsu_bank_route_frozen2.png`` (fill included) and the top's global-route
 placement of ``top_frozen_tree`` in ``kowhai_lsu_grt_frozen.png``. The
 fifth pass's routed bank is drawn in ``lsu_bank_route_fifth.png`` and the
-global-route placement of ``top_tree_second`` in ``kowhai_lsu_grt_tree2.png``.
+global-route placement of ``top_tree_second`` in ``kowhai_lsu_grt_tree2.png``. The rev B bank on the
+fifth-pass bank is drawn in ``lsu_bank_revb_route.png``.
