@@ -16,16 +16,17 @@ the top only (commit 861794c). The miss tracker's ``cmd_tag`` and
 ``cmd_fetched`` to the banks are now valid with ``TAGWRITE`` only, and between
 commands they follow the entry being prepared. The change stays inside the
 block, and the bank's RTL is unchanged. The bank of the frozen RTL is routed
-and has had a whole sign-off run (run bank_route_fifth). The top of the frozen
-RTL with the tag change has reached only its global route (run
-top_tree_second), so the top's routed figures below still come from the RTL of
-the first freeze, commit 683236e. Each table says which RTL a figure rests on.
-Timing figures through an SRAM are estimates, because the SRAMs' Liberty views
-are generated from the macro sizes and not characterised. ``make handoff``
-writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) of both
-levels and both revisions, but it has run only on the first freeze's routed
-databases. The outline, pins and grid below are therefore taken from the
-flow's settings and from the routed top of run top_route_second.
+and has had a whole sign-off run, SIGNOFF OPEN with 25 checks passing and
+none failing (run bank_route_sixth). The top of the frozen RTL with the tag
+change has reached only its global route (run top_tree_second), so the top's
+routed figures below still come from the RTL of the first freeze, commit
+683236e. Each table says which RTL a figure rests on. Timing figures through
+an SRAM are estimates, because the SRAMs' Liberty views are generated from the
+macro sizes and not characterised. ``make handoff`` writes the hand-off views
+(GDS, LEF, Liberty, netlist, SPEF and SDC) of both levels and both revisions,
+but it has run only on the first freeze's routed databases. The outline, pins
+and grid below are therefore taken from the flow's settings and from the
+routed top of run top_route_second.
 
 Outline
 -------
@@ -74,17 +75,17 @@ freeze this gave 97.74 um for 1,734 crossing nets (run top_spine_height).
      - first freeze (683236e)
    * - ``lsu_bank``
      - 264.4 x 102.3 um (27,054 um2)
-     - 26,267 um2 (48.4% utilization routed)
+     - 26,267 um2 (48.1% utilization routed)
      - die at most 27,000 um2 (missed by 0.2%)
-     - bank_route_fifth, bank_route_fourth
+     - bank_route_sixth, bank_route_fourth
      - frozen (b7c47b0)
 
 The bank's core of the frozen RTL is sized at the specification's 48%
-projected utilization, which sets its die 0.2% over the goal. The fifth pass
-kept the fourth pass's outline. The top's die of the frozen RTL was recorded
-at its clock tree on the fourth pass's bank, whose outline is the same. The
-die of the top with the tag change (run top_tree_second) has not been
-recorded, and no top of the frozen RTL has been routed in detail. Use the
+projected utilization, which sets its die 0.2% over the goal. The fifth and
+sixth passes kept the fourth pass's outline. The top's die of the frozen RTL
+was recorded at its clock tree on the fourth pass's bank, whose outline is the
+same. The die of the top with the tag change (run top_tree_second) has not
+been recorded, and no top of the frozen RTL has been routed in detail. Use the
 frozen RTL's top outline for planning only.
 
 Pins
@@ -256,9 +257,9 @@ sources. The drop in your grid down to M7 is not part of the block's budget.
      - run
      - RTL
    * - ``lsu_bank``
-     - 48.4 mW
+     - 47.4 mW
      - one bank, SRAMs at 0.1 mW per kbit
-     - bank_route_fifth
+     - bank_route_sixth
      - frozen (b7c47b0)
    * - ``kowhai_lsu``
      - 29.7 mW
@@ -286,9 +287,9 @@ limits share the 3% as 1.0% in a bank and 2.0% at the top.
      - RTL
    * - ``lsu_bank``
      - 1.0%
-     - 0.73%
+     - 0.76%
      - 0.62%
-     - bank_route_fifth
+     - bank_route_sixth
      - frozen (b7c47b0)
    * - ``lsu_bank`` on the core grid alone
      - 1.0%
@@ -441,15 +442,15 @@ trees" of the Kowhai-LSU design plan, except those marked as sign-off's bar.
      - bank_route_fifth, bank_route_fourth
    * - ``lsu_bank`` port registers off the mean
      - 58.8 ps (sign-off's bar)
-     - 99.2 ps at SS (463 of 4,837 port registers over), 88.1 ps at TT,
-       81.7 ps at FF
+     - 79.6 ps at SS (34 of 4,837 port registers over), 73.0 ps at TT,
+       68.2 ps at FF
      - no
-     - bank_route_fifth
+     - bank_route_sixth
    * - ``lsu_bank`` clock-pin slew at TT
      - 60 ps (sign-off's bar)
-     - 52.3 ps
+     - 53.3 ps
      - yes
-     - bank_route_fifth
+     - bank_route_sixth
    * - ``lsu_bank`` gate lead, first freeze
      - 60 ps
      - 35.7 to 80.6 ps, mean 48.6 ps
@@ -464,16 +465,16 @@ trees" of the Kowhai-LSU design plan, except those marked as sign-off's bar.
 The bank's figures come from the frozen RTL's routed bank, and the top's from
 the first freeze's routed top unless the row says otherwise. The fifth pass's
 bank tree came out much wider than the fourth's, because the tree builder
-clustered the clock gates four to a leaf buffer within 176 um. The flow now
+clustered the clock gates four to a leaf buffer within 176 um. The sixth pass
 clusters them ten within 50 um and keeps the bank's clock buffers out of the
-repair, but that tree has not been built through routing, so the bank's
-insertion delay and skew will change. The frozen RTL's top tree delays every
-leaf that leads the registers' mean toward it and leaves late leaves as
-built, so 206 registers stand more than 58.8 ps off the mean. That top has
-not been routed in detail. The gate lead of the frozen RTL has not been
-measured in the bank, and at the top only at the tree of run
-top_tree_balance (mean 51.0 ps, largest 69.5 ps). The insertion delay at TT
-has not been recorded at either level.
+repair, which took the port skew from 99.2 ps to 79.6 ps. Its register skew
+and insertion delay after routing were not read, so those rows still give the
+fifth pass. The frozen RTL's top tree delays every leaf that leads the
+registers' mean toward it and leaves late leaves as built, so 206 registers
+stand more than 58.8 ps off the mean. That top has not been routed in detail.
+The gate lead of the frozen RTL has not been measured in the bank, and at the
+top only at the tree of run top_tree_balance (mean 51.0 ps, largest 69.5 ps).
+The insertion delay at TT has not been recorded at either level.
 
 Port budgets
 ------------
@@ -733,14 +734,15 @@ revisions. The Kowhai-LSU interface describes rev A only. Rev B's rules are
 in the Rev B RTL patches document, sections "Forced drains two entries before
 full" and "Shared load pass in a cluster".
 
-Rev B's bank ECO runs on rev A's routed bank of the frozen RTL. Its patch
-adds 39 cells and removes 33 (0.12% against the 1% limit), and every changed
-register is proved. Its first routes stopped at DRT-1231 on a scan flop's
-pin, because rev A's route had split that net's wire on a gcell line across
-the pin. The ECO route now routes again every net whose wire rev A's route
-split on a gcell line across its own pins, and the bank then routed. Rev B's
-bank has a routed database and a whole sign-off run, both recorded
-in run revb_eco_bank. The top's ECO has a proved patch of 470 added and 145
+Rev B's bank ECO runs on rev A's routed bank of the frozen RTL, and its
+figures rest on the fifth pass's bank. It has not been run on the sixth pass's
+bank. Its patch adds 39 cells and removes 33 (0.12% against the 1% limit), and
+every changed register is proved. Its first routes stopped at DRT-1231 on a
+scan flop's pin, because rev A's route had split that net's wire on a gcell
+line across the pin. The ECO route now routes again every net whose wire rev
+A's route split on a gcell line across its own pins, and the bank then routed.
+Rev B's bank has a routed database and a whole sign-off run, both recorded in
+run revb_eco_bank. The top's ECO has a proved patch of 470 added and 145
 removed cells against a limit of 538 but has not been placed or routed (run
 revb_eco_top), so rev B's top has no database and no sign-off run.
 
@@ -761,38 +763,33 @@ items on the first freeze's RTL, unless the row says otherwise.
      - state
    * - ``lsu_bank:slack``
      - bank setup and hold
-     - setup -95.2 ps at SS on 327 of 14,679 endpoints (-6.82 ns in all), from
-       ``cmd_op`` into data SRAM 0's address, with the SRAM's clock 37 ps
-       ahead of the reference register against the 25 ps built at the tree.
-       Register paths such as ``u_control.waiting`` to ``current_forward``
-       miss by up to 72.0 ps from the tree's register skew. Output setup -30.8
-       ps on 14 of 347 outputs, ``current_forward`` to ``res_data``. Hold -4.6
-       ps at FF on 12 scan inputs of store-buffer entries.
-     - bank_route_fifth
+     - setup -61.1 ps at SS on 306 of 14,679 endpoints (-2.73 ns in all), from
+       ``cmd_op`` into data SRAM 0's address. Output setup -68.4 ps on 52 of
+       347 outputs (-1.12 ns in all), ``current_forward`` to ``res_data`` in a
+       frozen cycle, launched by store-buffer registers late in the tree.
+       Hold -0.8 ps at FF on 3 scan inputs of store-buffer entries.
+     - bank_route_sixth
      - open
    * - ``lsu_bank:clocks``
      - bank port register skew
-     - port skew 99.2 ps at SS against 58.8 ps on 463 of 4,837 port registers
-       (88.1 ps at TT, 81.7 ps at FF), register skew 167.2 ps, since the tree
-       builder clustered the clock gates four to a leaf buffer within 176 um.
-       Tree trials spread the registers from 206.5 to 319.5 ps with the
-       gates ten within 50 um, and from 277.4 to 341.1 ps with the clock
-       buffers also kept out of the repair, against 209.5 to 371.4 ps in this
-       pass. Both settings are committed for the next pass, which has not
-       been routed.
-     - bank_route_fifth
+     - port skew 79.6 ps at SS against 58.8 ps on 34 of 4,837 port registers
+       (73.0 ps at TT, 68.2 ps at FF). The worst is a store-buffer entry
+       80 ps after the mean, behind the latest gate copies. The tree with
+       the gates ten within 50 um and the clock buffers kept out of the
+       repair took it from 99.2 ps with 463 over.
+     - bank_route_sixth
      - open
    * - ``lsu_bank:goals``
      - bank outline
      - die 27,054 um2 against the 27,000 um2 goal. The core is sized at the
-       specification's 48% projected utilization (26,267 um2, 48.4% routed),
+       specification's 48% projected utilization (26,267 um2, 48.1% routed),
        which sets the die 0.2% over, and 48% is kept.
-     - bank_route_fifth
+     - bank_route_sixth
      - open
    * - ``lsu_bank:record``
      - bank sign-off record
      - no record row, since the bank is not yet a sign-off candidate
-     - bank_route_fifth
+     - bank_route_sixth
      - open
    * - ``lsu_bank_revb:slack``
      - rev B bank setup and hold
@@ -904,10 +901,10 @@ items on the first freeze's RTL, unless the row says otherwise.
      - open
    * - ``bank_utilization``
      - bank utilization
-     - 48.4% against 48% by the flow's report (48.2% in the fourth pass). The
-       project's target check has not run on the frozen RTL's bank and read
-       48.1% on the first freeze's.
-     - bank_route_fifth
+     - 48.1% against 48% by the flow's report (48.4% in the fifth pass and
+       48.2% in the fourth). The project's target check has not run on the
+       frozen RTL's bank and read 48.1% on the first freeze's.
+     - bank_route_sixth
      - open
    * - ``ir_drop_total``
      - IR drop across both levels
@@ -933,17 +930,18 @@ items on the first freeze's RTL, unless the row says otherwise.
      - open
    * - ``clock_tree_targets``
      - the plan's clock-tree targets
-     - bank register skew 167.2 ps against 60 ps with a mean of 256.0 ps
-       against 280 ps, and port skew 99.2 ps (frozen RTL). A bank tree with
-       the gates ten within 50 um and the clock buffers kept out of the repair
-       spread the registers over 64 ps at the tree's estimate and has not been
-       built. Top skew 171.5 ps against 100 ps, top insertion 567.0 ps against
-       560 ps and gate lead up to 107.8 ps against 60 ps (first freeze). The
-       frozen RTL's top puts its registers at 573.8 to 714.3 ps at the tree's
-       estimate, mean 616.3 ps against 560 ps, with 206 more than 58.8 ps off
-       the mean. Neither tree of the frozen RTL's top has been measured after
-       routing.
-     - bank_route_fifth, top_route_second, top_tree_second
+     - bank port skew 79.6 ps against 58.8 ps at SS with the gates ten within
+       50 um and the clock buffers kept out of the repair (frozen RTL, sixth
+       pass), whose register spread after routing was not read. In the fifth
+       pass, register skew 167.2 ps against 60 ps with a mean of 256.0 ps
+       against 280 ps, and port skew 99.2 ps. Top skew 171.5 ps against
+       100 ps, top insertion 567.0 ps against 560 ps and gate lead up to
+       107.8 ps against 60 ps (first freeze). The frozen RTL's top puts its
+       registers at 573.8 to 714.3 ps at the tree's estimate, mean 616.3 ps
+       against 560 ps, with 206 more than 58.8 ps off the mean. Neither tree
+       of the frozen RTL's top has been measured after routing.
+     - bank_route_sixth, bank_route_fifth, top_route_second,
+       top_tree_second
      - open
    * - ``review_open``
      - open findings of the design review

@@ -627,15 +627,23 @@ arrival, lead is the registers' mean arrival behind their gate's clock pin.
    * - ``lsu_bank``
      - register skew
      - 60 ps
-     - 167.2 ps (fifth pass, gates clustered within 176 um); 66.0 ps (frozen
+     - not read after routing in the sixth pass (gates ten within 50 um);
+       167.2 ps (fifth pass, gates clustered within 176 um); 66.0 ps (frozen
        RTL, fourth pass); 98.5 ps (247.1 to 345.7 ps, first freeze)
-     - bank_route_fifth, bank_route_fourth, bank_route_third
+     - bank_route_sixth, bank_route_fifth, bank_route_fourth,
+       bank_route_third
    * - ``lsu_bank``
      - insertion delay, mean
      - 280 ps
      - 256.0 ps (fifth pass); 277.0 ps (frozen RTL, fourth pass); 279.8 ps
        (first freeze)
      - bank_route_fifth, bank_route_fourth, bank_route_third
+   * - ``lsu_bank``
+     - port registers off the mean
+     - 29.4 ps
+     - 79.6 ps (sixth pass, 34 of 4,837 over 58.8 ps); 99.2 ps (fifth pass,
+       463 over 58.8 ps). The count over 29.4 ps was not taken.
+     - bank_route_sixth, bank_route_fifth
    * - ``lsu_bank``
      - gate lead
      - 60 ps
