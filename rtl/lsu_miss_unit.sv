@@ -391,6 +391,12 @@ module lsu_miss_unit
 
     // Entry 0 takes the early read's line straight from the bank pins, and
     // a choice writes the way of its entry
+    logic report_any;
+
+    assign report_any = report_valid != 4'd0;
+
+    assert property (@(posedge clk) disable iff (!rst_n) entry_write != 8'd0 |-> report_any);
+
     for (genvar e = 0; e < 8; e++) begin : g_entry
         logic        entry_clock;
         logic        early_load;
@@ -402,9 +408,13 @@ module lsu_miss_unit
         assign early_load  = e == 0 && early_send;
         assign choice_load = choice_write && choice_entry == 3'(e);
 
+        // The gate opens on any registered report, a superset of the
+        // entry's write, since a placed report is a valid one. The exact
+        // write selects the data behind the gate, where it has the whole
+        // cycle rather than the gate's early clock.
         lsu_clock_gate u_gate (
             .clk       (clk),
-            .enable    (entry_write[e] || early_load || choice_load),
+            .enable    (report_any || early_load || choice_load),
             .test_mode (test_mode),
             .gclk      (entry_clock)
         );
@@ -416,7 +426,7 @@ module lsu_miss_unit
                 line <= bank_line[early_bank];
                 ways <= bank_ways[early_bank];
                 way  <= bank_way[early_bank];
-            end else begin
+            end else if (entry_write[e]) begin
                 line <= report_line[entry_source[e]];
                 ways <= report_ways[entry_source[e]];
                 way  <= report_way[entry_source[e]];

@@ -36,6 +36,29 @@ module lsu_plru (
         hit_way_q   <= hit_way;
     end
 
+    // Register the installs
+    // The victim choice behind an install leaves little of the cycle for
+    // the tree's 768 registers, so an install is written a cycle late and
+    // a read of its set in between sees it through the bypass below.
+    logic       install_valid_q;
+    logic       install_clear_q;
+    logic [7:0] install_set_q;
+    logic [2:0] install_touch;
+    logic [2:0] install_value;
+
+    always_ff @(posedge clk) begin
+        install_valid_q <= install_valid;
+        install_clear_q <= install_clear;
+        install_set_q   <= install_set;
+        install_touch   <= install_clear ? 3'b111 : {install_way[1], ~install_way[1], 1'b1};
+        install_value   <= install_clear ? 3'b000 : {~install_way[0], ~install_way[0], ~install_way[1]};
+    end
+
+    // A victim's install meets no hit in its cycle or the next, so the late
+    // write keeps the order of the tree's updates
+    assert property (@(posedge clk) install_valid && !install_clear |-> hit_valid_q == 4'd0);
+    assert property (@(posedge clk) install_valid_q && !install_clear_q |-> hit_valid_q == 4'd0);
+
     // Take installs and the sweep on bank 0's port. They only come while
     // the banks are stopped, so no hit is lost in practice. Each port
     // points its tree bits away from the way it names.
@@ -46,11 +69,11 @@ module lsu_plru (
             source_touch[s] = {hit_way_q[s*2+1], ~hit_way_q[s*2+1], 1'b1};
             source_value[s] = {~hit_way_q[s*2], ~hit_way_q[s*2], ~hit_way_q[s*2+1]};
         end
-        if (install_valid) begin
+        if (install_valid_q) begin
             source_valid[0] = 1'b1;
-            source_set[0]   = install_set;
-            source_touch[0] = install_clear ? 3'b111 : {install_way[1], ~install_way[1], 1'b1};
-            source_value[0] = install_clear ? 3'b000 : {~install_way[0], ~install_way[0], ~install_way[1]};
+            source_set[0]   = install_set_q;
+            source_touch[0] = install_touch;
+            source_value[0] = install_value;
         end
     end
 
@@ -97,6 +120,12 @@ module lsu_plru (
         end
     end
 
-    assign read_state = state[read_set];
+    // Read through the install that is still to be written
+    logic [2:0] stored_state;
+
+    assign stored_state = state[read_set];
+    assign read_state   = install_valid_q && install_set_q == read_set
+                        ? (stored_state & ~install_touch) | (install_value & install_touch)
+                        : stored_state;
 
 endmodule

@@ -45,6 +45,29 @@ proc pattern_order {pins patterns} {
     return [concat {*}$groups]
 }
 
+# Put the address pins in the middle of the edge
+# The slot address and control inputs feed the request stage's line and
+# bank compares ahead of its registers, in the spine's middle, and took
+# about 540 ps of wire from slot 3's pins at the east end. They go in the
+# middle of the edge, in slot order, and each slot's store and load data
+# go outward of them, slots 0 and 1 to the west and 2 and 3 to the east.
+proc centre_order {pins centre_ports} {
+    set centre {}
+    set outer {}
+    foreach name $pins {
+        lassign [split_bit $name] port index
+        if {$port in $centre_ports} {
+            lappend centre $name
+        } else {
+            lappend outer $name
+        }
+    }
+    set outer [slot_order $outer]
+    set centre [slot_order $centre]
+    set half [expr {[llength $outer] / 2}]
+    return [concat [lrange $outer 0 [expr {$half - 1}]] $centre [lrange $outer $half end]]
+}
+
 # Keep pins off the M7 straps
 # Over a bank the top has no horizontal layer, so a port net runs straight
 # down its pin's column on M7, and a pin under a strap pair has no track
@@ -64,7 +87,7 @@ set placed {}
 foreach {side layer patterns} $pin_sides {
     set pins [pattern_order [match_pins $patterns $placed] $patterns]
     if {$side eq "top"} {
-        set pins [slot_order $pins]
+        set pins [centre_order $pins $centre_ports]
     }
     lappend placed {*}$pins
     if {$side in {top bottom}} {

@@ -36,6 +36,8 @@ set pin_sides {
     right M6 {scan_* test_mode}
 }
 set strap_clearance 0.6
+# Ports placed in the middle of the north edge (see pins_top.tcl)
+set centre_ports {slot_valid slot_store slot_addr slot_be}
 
 # Routing
 # M1 carries only the cells' pins and rails.
