@@ -396,25 +396,29 @@ module lsu_miss_unit
     assign report_any = report_valid != 4'd0;
 
     assert property (@(posedge clk) disable iff (!rst_n) entry_write != 8'd0 |-> report_any);
+    assert property (@(posedge clk) disable iff (!rst_n) choice_write |-> choice_pending);
 
     for (genvar e = 0; e < 8; e++) begin : g_entry
         logic        entry_clock;
         logic        early_load;
         logic        choice_load;
+        logic        choice_open_here;
         logic [25:0] line;
         logic [3:0]  ways;
         logic [1:0]  way;
 
         assign early_load  = e == 0 && early_send;
         assign choice_load = choice_write && choice_entry == 3'(e);
+        assign choice_open_here = choice_pending && choice_entry == 3'(e);
 
-        // The gate opens on any registered report, a superset of the
-        // entry's write, since a placed report is a valid one. The exact
-        // write selects the data behind the gate, where it has the whole
+        // The gate opens on any registered report and on any pending
+        // choice of this entry, supersets of the entry's write and of its
+        // choice, since a placed report is a valid one. The exact write and
+        // choice select the data behind the gate, where they have the whole
         // cycle rather than the gate's early clock.
         lsu_clock_gate u_gate (
             .clk       (clk),
-            .enable    (report_any || early_load || choice_load),
+            .enable    (report_any || early_load || choice_open_here),
             .test_mode (test_mode),
             .gclk      (entry_clock)
         );
