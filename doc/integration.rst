@@ -103,8 +103,10 @@ Pins
      - M7
      - ``clk``, ``rst_n``, ``slot_*``, ``load_*``, ``freeze``
      - 1,231
-     - slot by slot from west to east, with ``clk``, ``rst_n`` and
-       ``freeze`` between slots 1 and 2 at the middle
+     - the slot address, store, valid and byte-enable pins in the middle,
+       slot by slot from west to east, with ``clk``, ``rst_n`` and
+       ``freeze`` beside them, and each slot's write and load data outward
+       of them, slots 0 and 1 to the west and slots 2 and 3 to the east
    * - south
      - M7
      - ``axi_*``

@@ -421,8 +421,13 @@ them.
 
 Victims are chosen after the probe ends, one entry after another in entry
 order, from the set's valid bits and pseudo-LRU state (3 bits a set in
-flops), each choice updating them as its install will. The ways of present
-entries (fetch on a present line, and keep) and the ways already chosen in the
+flops), each choice updating them as its install will. The tree's registers
+take an install in the cycle after its choice, and a read of the same set in
+that cycle sees the install through a bypass. A victim's install never meets
+a hit in its own cycle or the next (the banks are stopped), so the late
+write keeps the order of the updates, and the testbench asserts this. The
+ways of present entries (fetch on a present line, and keep) and the ways
+already chosen in the
 service are never chosen, except that entry 0 ignores the ways of keep
 entries. An entry for which no way is left becomes a drop. Entry 0 always gets
 a way unless all four ways of its set are present lines that the same service
@@ -597,6 +602,13 @@ wire. The kit's stronger DC gates would take groups of 16, but they need about
 110 ps of enable setup, well above the ``ICGx5`` figures of the bank port
 budgets, and the enables are among the bank's closest paths.
 
+A gate's enable must arrive a gate lead before its registers' clock, so an
+enable that comes out of deep logic is widened to a cheap superset and the
+exact condition selects the data behind the gate. The miss tracker's entry
+gates open on any registered report and on any pending choice of their
+entry, and the entry write and the victim choice select the data. The
+testbench asserts that each exact condition implies its superset.
+
 Port registers. The port budgets count from the register nearest the mean
 clock arrival (the reference register), so every register that launches to or
 captures from a port must be clocked within half the port skew limit
@@ -750,3 +762,14 @@ The first placement of the frozen RTL (run record "Placement of the changed
 RTL") already names two: the slot inputs fail by up to 94.1 ps into the line
 compares that now stand ahead of E1, and the spine-back class by 11.0 ps
 into the return stage's lane gates (DR-17).
+
+Two later changes at the top name their reasons in the top's class lists
+at the tree and global route on the fifth and sixth passes' banks (runs
+top_tree_second and bank_route_sixth), and leave the bank's RTL as it is.
+The miss tracker loads ``cmd_tag`` and ``cmd_fetched`` every cycle from the
+entry it prepares (861794c), since ``entry_valid`` into ``cmd_tag`` failed by
+308.6 ps. The tracker's entry gates open on supersets of the entry write and
+the victim choice, and the pseudo-LRU registers take an install a cycle
+after its choice (7471158), since the gate enables failed by 273.7 ps and
+the pseudo-LRU state by 237.1 ps (see "Clock trees" and "Top miss service").
+Both pass all twelve bench runs of the top.
