@@ -51,14 +51,34 @@ proc eco_net {reference} {
             # Take an input port through its input buffer
             # The patch names the port, and rev A reaches the logic from the
             # port's buffer. Loads on the port's own net fail the port check.
-            set buffers {}
-            foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal] && [string match input* [[$iterm getInst] getName]]} {
-                    lappend buffers [$iterm getInst]
+            # Hold repair may have put delay cells between the port and its
+            # input buffer, so a lone buffer load is followed to the input
+            # buffer, and the new logic keeps their delay.
+            if {[[$block findBTerm $first] getIoType] eq "INPUT"} {
+                while {1} {
+                    set loads {}
+                    set buffers {}
+                    foreach iterm [$net getITerms] {
+                        if {[$iterm isInputSignal]} {
+                            lappend loads [$iterm getInst]
+                            if {[string match input* [[$iterm getInst] getName]]} {
+                                lappend buffers [$iterm getInst]
+                            }
+                        }
+                    }
+                    if {[llength $buffers] == 1} {
+                        set net [[[lindex $buffers 0] findITerm Y] getNet]
+                        break
+                    }
+                    if {[llength $loads] != 1} {
+                        break
+                    }
+                    set master [[[lindex $loads 0] getMaster] getName]
+                    if {![string match BUF* $master] && ![string match HB* $master]} {
+                        break
+                    }
+                    set net [[[lindex $loads 0] findITerm Y] getNet]
                 }
-            }
-            if {[[$block findBTerm $first] getIoType] eq "INPUT" && [llength $buffers] == 1} {
-                set net [[[lindex $buffers 0] findITerm Y] getNet]
             }
         }
         pin { set net [[[eco_inst $first] findITerm $second] getNet] }
