@@ -18,6 +18,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 buffer_ports
 
 # Place for timing and routability
-global_placement -timing_driven -routability_driven -density $placement_density
+set padding {}
+if {[info exists placement_padding_global]} {
+    set padding [list -pad_left $placement_padding_global -pad_right $placement_padding_global]
+}
+global_placement -timing_driven -routability_driven -density $placement_density {*}$padding
 
 write_db $build/3_1_global_place.odb
