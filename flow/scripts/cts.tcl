@@ -8,11 +8,6 @@ set reports $build/reports
 file mkdir $reports
 
 read_db $build/4_1_scan.odb
-
-# Pad the cells for the detailed placer where the level asks for it
-if {[info exists placement_padding_detail]} {
-    set_placement_padding -global -left $placement_padding_detail -right $placement_padding_detail
-}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -5,11 +5,6 @@ source [file dirname [info script]]/settings_$::env(DESIGN).tcl
 set build $::env(BUILD_DIR)
 
 read_db $build/3_1_global_place.odb
-
-# Pad the cells for the detailed placer where the level asks for it
-if {[info exists placement_padding_detail]} {
-    set_placement_padding -global -left $placement_padding_detail -right $placement_padding_detail
-}
 read_timing_views
 read_constraints $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -18,10 +18,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 buffer_ports
 
 # Place for timing and routability
-set padding {}
-if {[info exists placement_padding_global]} {
-    set padding [list -pad_left $placement_padding_global -pad_right $placement_padding_global]
-}
-global_placement -timing_driven -routability_driven -density $placement_density {*}$padding
+global_placement -timing_driven -routability_driven -density $placement_density
 
 write_db $build/3_1_global_place.odb

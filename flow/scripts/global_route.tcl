@@ -9,11 +9,6 @@ file mkdir $reports
 
 read_db $build/4_cts.odb
 
-# Pad the cells for the detailed placer where the level asks for it
-if {[info exists placement_padding_detail]} {
-    set_placement_padding -global -left $placement_padding_detail -right $placement_padding_detail
-}
-
 # Read the slow and fast corners' timing views
 read_corner_views
 set ::clock_tree_built 1

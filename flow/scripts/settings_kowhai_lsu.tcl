@@ -69,13 +69,6 @@ set m6_mask_strap {width 0.288 spacing 0.252 pitch 2.16 offset 0.54}
 # that logic over the free rows.
 set placement_density 0.40
 
-# Cells are padded by two sites a side in global placement and one in
-# detailed placement. The detailed routes of the spine ended with most of
-# their markers on M2 end-of-line rules between the pins of abutted cells in
-# its dense bands, while most of its rows stay empty.
-set placement_padding_global 2
-set placement_padding_detail 1
-
 # Port buffers that global placement leaves at the die edge over a bank
 # or beside a line buffer must reach the spine rows, a bank's height or a
 # line buffer's width away.
