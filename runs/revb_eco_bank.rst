@@ -538,3 +538,70 @@ mutants, electrical (the port buffers too), routing, drc and lvs.
 ``make handoff-revb-lsu_bank`` built and checked the ten hand-off files of
 rev B's bank. The routed rev B bank is drawn in ``lsu_bank_revb_route.png``
 (fill included), which matches rev A's outline and macros.
+
+On the sixth-pass bank
+----------------------
+
+Rev B was built again on the routed bank of ``bank_route_sixth``, rebuilt
+from an empty build folder for it (``make revb-bank REVB_THREADS=8``, 50
+minutes, then ``make revb-compare-lsu_bank``). The patch is the same: 6
+endpoints changed and proved equal to rev B's netlist, 39 cells added, 34
+removed; the proofs of the unchanged endpoints left 140 groups undecided
+at their limit, so those endpoints rest on simulation in the patch script
+and on sign-off's ``equiv``. The detailed router converged in 13 minutes.
+
+The first whole run (``signoff run -j 8 signoff/lsu_bank_revb.toml``, 15
+minutes) failed on the port buffers once more::
+
+    FAIL  electrical   12 of 13 items passed, 86 s
+            fail port_buffers: 2 ports meet logic with no buffer or pad between:
+            req_nstore[1], req_nstore[2]
+
+On the sixth-pass bank the hold repair put a delay cell between each of
+these two ports and its input buffer (``hold11770`` and ``hold11812``,
+``HB2xp67``), so the port's only load was no longer an input buffer and the
+stage took the port's own net. The route stage now follows a port through
+its lone buffers to the input buffer (1f4489b), so the new gates keep the
+hold cells' delay. After the route stage ran again (14 minutes) the ports'
+nets load only their hold cells, and the whole run reads::
+
+    SIGNOFF OPEN lsu_bank_revb (not signed off): 26 passed; open: slack,
+    clocks, goals, record; not applicable: antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rev A (``bank_route_sixth``)
+     - rev B, first route
+     - rev B, ports through their hold cells
+   * - setup at SS
+     - -61.1 ps (306 endpoints)
+     - -143.5 ps (318 endpoints)
+     - -150.4 ps (318 endpoints, -3.91 ns), ``frz_in[1]`` to
+       ``u_control.held``
+   * - output setup, hold at FF
+     - -68.4 ps, -0.8 ps
+     - -68.4 ps, -0.9 ps
+     - -68.2 ps, -0.9 ps
+   * - port_buffers
+     - pass
+     - fail (2 ports)
+     - pass
+   * - checks passing
+     - 25
+     - 25
+     - 26
+
+``eco_compare`` gives 39 added and 34 removed cells, 0.12% of 32,287
+against the 1% limit, and no new register. Bench (15 of 15 with rev B's
+rules), equiv, frozen, power (47.4 mW), ir, drc and lvs pass. The clocks and
+goals misses are rev A's, with the same figures. The setup miss is rev B's
+own: the patched cone of ``u_control.held`` and ``region_held`` sits behind
+the freeze and request inputs' budget, now with the hold cells in front, and
+was synthesized without the placement-aware repair of rev A's stages.
+
+Not run on this bank: ``make handoff-revb-lsu_bank`` (a later make in the
+same build folder started to rebuild the bank because stage-script stamps had
+changed and back, and was stopped), a picture of the routed rev B bank, and
+``--record``.

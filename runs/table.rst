@@ -517,6 +517,33 @@ timing model and are estimates.
      - 0
      - not run
      - not reported
+   * - ``revb_eco_bank``, on the sixth-pass bank, ports through their hold cells
+     - lsu_bank
+     - rev B whole sign-off (SIGNOFF OPEN, 26 passed)
+     - -150.4
+     - -3,912
+     - -0.9 (FF)
+     - 0
+     - 0
+     - not reported
+   * - ``top_miss_gates_pins``, gate supersets, late pseudo-LRU install, centred slot pins
+     - kowhai_lsu
+     - global route, after repair
+     - -231.3
+     - -80,184
+     - -7.7 (FF)
+     - 0
+     - not run
+     - not reported
+   * - ``top_miss_gates_pins``, the same with cells padded (not adopted)
+     - kowhai_lsu
+     - global route, after repair
+     - -181.2
+     - -73,114
+     - -32.7 (FF)
+     - 0 (after 47 extra rounds)
+     - not run
+     - not reported
 
 The two scratch global routes started from the second pass's clock-tree
 database and were not drawn; each global route ended with no overflow
@@ -540,4 +567,6 @@ The frozen RTL's routed bank of ``bank_route_fourth`` is drawn in
 placement of ``top_frozen_tree`` in ``kowhai_lsu_grt_frozen.png``. The
 fifth pass's routed bank is drawn in ``lsu_bank_route_fifth.png`` and the
 global-route placement of ``top_tree_second`` in ``kowhai_lsu_grt_tree2.png``. The rev B bank on the
-fifth-pass bank is drawn in ``lsu_bank_revb_route.png``.
+fifth-pass bank is drawn in ``lsu_bank_revb_route.png``. The padded top of
+``top_miss_gates_pins`` at its global route is drawn in
+``kowhai_lsu_grt_pad.png``.

@@ -62,8 +62,28 @@ failing: setup -61.1 ps at SS (`cmd_op` into data SRAM 0), output setup
 inputs, port skew 79.6 ps against 58.8 ps (34 registers over, was 463),
 and the die goal, each a pending row. The top rebuilt on its views reached
 its global route at -296.7 ps after repair (hold +0.9 / -19.3 ps), so the
-top's classes remain the main open work. Rev B has not been redone on this
-bank.
+top's classes remain the main open work. Rev B on this bank
+(`runs/revb_eco_bank.rst`, commit 1f4489b) adds 39 cells and removes 34
+(0.12% against 1%) and routes with no marker. Its first whole run failed
+`port_buffers` on two ports whose input buffers the hold repair had put
+behind delay cells; the ECO route now follows such a port through them, and
+the whole run is SIGNOFF OPEN with 26 checks passing and none failing: setup
+-150.4 ps at SS (`frz_in` into the patched `u_control.held`), and rev A's
+output setup, hold, port skew and die goal.
+
+Three changes at the top followed (`runs/top_miss_gates_pins.rst`, commits
+7471158 and f5e89ae). The miss tracker's entry gates open on supersets of
+the entry write and victim choice, the pseudo-LRU registers take an install
+a cycle after its choice with a read bypass (both checked by assertions in
+every bench run), and the slot address and control pins stand in the middle
+of the north edge. On the sixth-pass bank the top's global route ends at
+-231.3 ps after repair (TNS -80,184 ps, was -296.7 ps and -296,403 ps), hold
++8.3 / -7.7 ps with 680 hold buffers (was 1,262). The slot-input and
+pseudo-LRU classes no longer lead; the worst paths are the early read's
+compare into entry 0's gate, the report's entry match into the entries'
+lines and the banks' return data. Padding the top's cells gave -181.2 ps
+but a ten times longer global route that dropped the clock's wide-wire
+rule, and was not adopted. The top is still not routed in detail.
 
 The top of the frozen RTL with the tag change and a tree balanced at its
 leaves (`runs/top_tree_balance.rst`, `runs/top_tree_second.rst`, commit
