@@ -576,8 +576,12 @@ the fifth pass's bank (run top_tree_second), the slot inputs miss their
 budget by 227.5 ps into the line compares ahead of the E1 registers, mostly
 wire and buffers from the slot 3 pins at the east end of the north edge.
 Hold there stands at -1.9 ps at SS and -29.0 ps at FF on the slot byte
-enables and write data. That top has not been routed in detail, so its
-figures are not sign-off figures.
+enables and write data. With the slot address pins in the middle of the
+north edge and the miss tracker's gate changes (run top_miss_gates_pins), on
+the sixth pass's bank, the slot inputs no longer lead, the global route ends
+at -231.3 ps after repair, and hold stands at +8.3 ps at SS and -7.7 ps at
+FF. That top has not been routed in detail, so its figures are not sign-off
+figures.
 
 Resets
 ------
@@ -927,8 +931,11 @@ items on the first freeze's RTL, unless the row says otherwise.
        lane gates. The bank's -30.6 ps is within its target. With the tag
        change and the balanced tree on the fifth pass's bank, the tree's
        repair ends at -227.6 ps on the slot inputs' class, about 540 ps of it
-       wire and buffers from the slot 3 pins.
-     - rtl_second_placement, top_tree_second
+       wire and buffers from the slot 3 pins. With those pins in the middle
+       of the edge and the miss tracker's gate changes, the class passes at
+       placement and the global route ends at -231.3 ps on the miss
+       tracker's entry 0 gate.
+     - rtl_second_placement, top_tree_second, top_miss_gates_pins
      - open
    * - ``clock_tree_targets``
      - the plan's clock-tree targets

@@ -535,6 +535,15 @@ timing model and are estimates.
      - 0
      - not run
      - not reported
+   * - ``top_miss_gates_pins``, field registers and entry 0's gate (not adopted)
+     - kowhai_lsu
+     - clock tree (global route stopped in its repair)
+     - -155.6
+     - -31,128
+     - -22.3 (FF)
+     - 0 (after 50 extra rounds)
+     - not run
+     - not reported
    * - ``top_miss_gates_pins``, the same with cells padded (not adopted)
      - kowhai_lsu
      - global route, after repair

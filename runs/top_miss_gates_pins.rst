@@ -37,7 +37,7 @@ last class list (``top_tree_second``).
 
 The top bench (``signoff run signoff/kowhai_lsu.toml --only bench``) passes
 16 of 16 items with throughput 101.6%, before and after the second gate
-change. Coverage and mutants of the changed RTL have not been run.
+change.
 
 Placement
 ---------
@@ -166,14 +166,61 @@ unable to repair within margin), and the input ports' write data keep
 (``kowhai_lsu_grt_pad.png``: macros and blocks grey, cells blue, signal pins
 red). Whether the padding lowers the router's M2 markers can be told only by
 a detailed route, which was not run. The padding gained 50 ps of setup but
-made the global route ten times longer, cost the clock net its wide-wire
-rule and left hold at the line buffer's enable, so it was taken out again
-and is not part of the flow.
+left hold at the line buffer's enable, and its global route took 47 extra
+rounds and dropped the clock's wide-wire rule, so it was taken out again
+(f5e89ae) and is not part of the flow. The third build below, without
+padding, ran into the same long global route and the same dropped rule, so
+the global route's trouble is not the padding's own: the top's global route
+stands near its capacity, and small changes of the placement tip it either
+way.
+
+Field registers and entry 0's gate
+----------------------------------
+
+A third build (commit 3ee1b04, in a worktree of its own at eight threads,
+not merged) took the next two steps: the eleven command field registers
+(``cmd_set``, ``cmd_way``, ``cmd_newline``) select their hold value instead
+of sitting behind ``u_miss.u_field_gate``, whose enable the late AXI ID
+missed by 137.9 ps at the tree, and entry 0's gate opens on any new miss
+(``detect``) with the early read's exact condition behind it. The bench
+passes 16 of 16 items with an assertion that the early read implies a new
+miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - this run (7471158)
+     - third build (3ee1b04)
+   * - tree: setup at SS (TNS)
+     - -137.9 ps (-27,666 ps), ``axi_rid[0]`` into the field gate
+     - -155.6 ps (-31,128 ps), ``axi_rid[0]`` into ``cmd_set[2]``
+   * - tree: hold at SS / FF
+     - -2.2 / -10.9 ps
+     - -16.0 / -22.3 ps
+   * - global route: extra rounds, clock rule
+     - 4, kept
+     - 50, dropped (``GRT-0273``)
+   * - global route: setup before repair at SS
+     - -242.1 ps
+     - -1,563.6 ps
+
+The field registers fail on the same AXI input by more than their gate did,
+since the path through the entry select is the port's budget and not the
+gate's lead, and its global route, too, lost the clock's wide-wire rule.
+The build was stopped in the global route's repair, so the effect of entry
+0's gate change at the global route was not read, and neither change was
+taken into the flow.
 
 The top is not yet a candidate for a detailed route. The next steps at their
-causes are the early read's gate term (open the gate on ``detect`` and
-keep ``early_send`` at the data), the report's entry match one stage
-earlier, and the return data, whose structural fix is DR-17.
+causes are the global route's margin (the reason that some placements
+drop the clock's wide-wire rule), entry 0's gate change on a placement
+whose global route keeps that rule, the report's entry match one stage
+earlier, and the return data, whose structural fix is
+DR-17.
 
-Not run: detailed route, finish and sign-off of this top; coverage and
-mutants of the changed RTL.
+The changed RTL of commit 7471158 passes the top's lock, design, bench,
+coverage and mutants checks (``make check-top``, 818 s), with the known
+four surviving mutants (90, 91, 102 and 106).
+
+Not run: detailed route, finish and sign-off of this top.

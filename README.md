@@ -82,8 +82,11 @@ of the north edge. On the sixth-pass bank the top's global route ends at
 pseudo-LRU classes no longer lead; the worst paths are the early read's
 compare into entry 0's gate, the report's entry match into the entries'
 lines and the banks' return data. Padding the top's cells gave -181.2 ps
-but a ten times longer global route that dropped the clock's wide-wire
-rule, and was not adopted. The top is still not routed in detail.
+but left hold at the copyback line buffer's enable and was not adopted. Two
+of the three builds (the padded one and one with the field registers and entry 0's gate changed)
+needed 47 and 50 extra global-route rounds and dropped the clock net's
+wide-wire rule, so the top's global route stands near its capacity. The
+top is still not routed in detail.
 
 The top of the frozen RTL with the tag change and a tree balanced at its
 leaves (`runs/top_tree_balance.rst`, `runs/top_tree_second.rst`, commit
