@@ -24,7 +24,7 @@ last class list (``top_tree_second``).
   assertions check that. A first form that also covered the sweep's clears
   fired in ``test=reset_core`` at cycle 720, where hits still in flight from
   before the core reset meet the sweep. The sweep clears every set and is
-  left out of the premise; the assertions as committed hold in every run.
+  left out of the premise; the assertions as committed hold in every bench run.
 * Slot pins (flow). The slot inputs reached the line compares ahead of the
   E1 registers through about 540 ps of wire from slot 3's pins at the east
   end of the north edge (-227.5 ps). ``pins_top.tcl`` now puts the slot
@@ -32,8 +32,9 @@ last class list (``top_tree_second``).
   (x 227 to 313 um), slot by slot, and each slot's write and load data
   outward of them. The same order was tried on the first freeze's RTL at a
   placement density of 0.55 (``top_pin_groups``), where its global route
-  kept 143 overflowing edges after 50 rounds. At the density of 0.40 it
-  clears its overflow in 4 extra rounds.
+  kept 143 overflowing edges after 50 rounds. At the density of 0.40 this
+  run's global route clears its overflow in 4 extra rounds (the third build
+  below needed 50).
 
 The top bench (``signoff run signoff/kowhai_lsu.toml --only bench``) passes
 16 of 16 items with throughput 101.6%, before and after the second gate
