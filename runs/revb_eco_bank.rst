@@ -601,7 +601,8 @@ own: the patched cone of ``u_control.held`` and ``region_held`` sits behind
 the freeze and request inputs' budget, now with the hold cells in front, and
 was synthesized without the placement-aware repair of rev A's stages.
 
-Not run on this bank: ``make handoff-revb-lsu_bank`` (a later make in the
-same build folder started to rebuild the bank because stage-script stamps had
-changed and back, and was stopped), a picture of the routed rev B bank, and
+The routed rev B bank is drawn in ``lsu_bank_revb_route_sixth.png`` (fill
+included). Not run on this bank: ``make handoff-revb-lsu_bank`` (a later
+make in the same build folder started to rebuild the bank because
+stage-script stamps had changed and back, and was stopped) and
 ``--record``.

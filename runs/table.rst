@@ -576,6 +576,7 @@ The frozen RTL's routed bank of ``bank_route_fourth`` is drawn in
 placement of ``top_frozen_tree`` in ``kowhai_lsu_grt_frozen.png``. The
 fifth pass's routed bank is drawn in ``lsu_bank_route_fifth.png`` and the
 global-route placement of ``top_tree_second`` in ``kowhai_lsu_grt_tree2.png``. The rev B bank on the
-fifth-pass bank is drawn in ``lsu_bank_revb_route.png``. The padded top of
-``top_miss_gates_pins`` at its global route is drawn in
-``kowhai_lsu_grt_pad.png``.
+fifth-pass bank is drawn in ``lsu_bank_revb_route.png``. The global route of
+``top_miss_gates_pins`` is drawn in ``kowhai_lsu_grt_gates.png`` and its
+padded build in ``kowhai_lsu_grt_pad.png``; rev B on the sixth-pass bank is
+drawn in ``lsu_bank_revb_route_sixth.png``.

@@ -116,7 +116,9 @@ report) orders the inner classes so: ``fill_data`` into bank 0 (119
 endpoints), the return data ``u_return.e6_data`` and the lane registers
 (337 and 310 endpoints), the miss-entry gates (7), ``u_miss.entry_line``
 (89) and ``u_miss.tree_state`` (3). Its output-port figures are not valid,
-because the script did not apply the ports' clock latencies.
+because the script did not apply the ports' clock latencies. The global
+route's placement is drawn in ``kowhai_lsu_grt_gates.png`` (macros and
+blocks grey, cells blue, signal pins red).
 
 Cell padding
 ------------

@@ -198,17 +198,20 @@ Closed:
 Open:
 
 - both levels' sign-off misses, each a row in `signoff/pending` (the
-  fifth-pass bank's run is FAIL on clocks and two stale rows, since removed,
-  OPEN on slack and goals; the top's last whole run, of the first freeze,
-  FAIL; see Status);
+  sixth-pass bank's run and rev B's on it are SIGNOFF OPEN on slack, clocks,
+  goals and record; the top's last whole run, of the first freeze, FAIL; see
+  Status);
 - the top is over its planned size (see below);
-- the frozen RTL's top: a detailed route and a whole sign-off run, and the
-  classes that its global route misses by up to 274 ps (the miss tracker's
-  next-state logic into its gate enables and the pseudo-LRU, the slot
-  inputs, the banks' return data; `runs/top_tree_second.rst`);
-- the bank's tree with the gates clustered within 50 um and its clock
-  buffers kept out of the repair, committed after the fifth pass and not yet
-  built through routing;
+- the top: a detailed route and a whole sign-off run, and the classes that
+  its global route misses by up to 231.3 ps (the early read's compare into
+  entry 0's gate, the report's entry match into the entries' lines, the
+  banks' return data, top registers into the bank inputs, the AXI input
+  budgets; `runs/top_miss_gates_pins.rst`, 68a2886); the global route's
+  margin, since two of three recent builds needed 47 and 50 extra rounds and
+  dropped the clock net's wide-wire rule;
+- a new RTL freeze: the top's RTL changed at 7471158 (gate supersets and the
+  pseudo-LRU's late install), and the changed plan has not had a fresh
+  review;
 - the repair after routing, now outside the chain: it must judge its gate
   copies on routed wires before it can return; and a make weakness, where a
   remade finish stage did not refresh `final.odb` in the same invocation;
@@ -239,7 +242,10 @@ then: the bank's static drop within its 1.0% and no slew miss
 (`bank_route_fifth`), the top's `cmd_tag` class (`top_tree_second`), the rev
 B bank routed on rev A's routed bank with a whole sign-off run and its bench
 under rev B's rules (`revb_eco_bank`), and the bank's hand-off views of both
-revisions.
+revisions. This session: the bank's tree with the gates ten within 50 um
+built through routing (`bank_route_sixth`), the top's slot-input and
+pseudo-LRU classes (`top_miss_gates_pins`, 68a2886), and rev B on the
+sixth-pass bank, SIGNOFF OPEN with none failing (`revb_eco_bank`, 68a2886).
 
 ## Targets and results
 
@@ -251,7 +257,7 @@ that holds that record.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, setup at placement | 1176.5 ps, WNS no worse than -59 ps | frozen RTL: bank -30.6 ps, top -94.1 ps (slot inputs into E1); first freeze: bank -1.0 ps, top -22.8 ps | `rtl_second_placement`, 9f815a9; `bank_route_third`, 42baa6f; `top_placement_depth24` run 4, 4f110b7 |
+| core clock at SS, setup at placement | 1176.5 ps, WNS no worse than -59 ps | top with the gate supersets and centred slot pins -37.4 ps on the placed bank (`top_miss_gates_pins`, 68a2886); frozen RTL: bank -30.6 ps, top -94.1 ps (slot inputs into E1); first freeze: bank -1.0 ps, top -22.8 ps | `rtl_second_placement`, 9f815a9; `bank_route_third`, 42baa6f; `top_placement_depth24` run 4, 4f110b7 |
 | load latency | 7 cycles pin to pin | 7, every load checked | bench, all runs, 6d90058 |
 | throughput of the sustained workload | at least 100% of the cost model | 101.6% (L2 latency 40, bundles that miss up to eight lines) | bench `test=workload` on the frozen RTL, 598a339 |
 | bench runs | pass at both levels | 12 of 12 (16 of 16 items at the top, 15 of 15 at the bank) | `signoff --only lock,design,bench,coverage,mutants` on the frozen RTL, 598a339 |
@@ -263,14 +269,14 @@ that holds that record.
 | partition utilization | 48% | frozen RTL: 48.1% routed in the sixth pass (48.4% in the fifth, 48.2% in the fourth), die 27,054 um2 against the 27,000 um2 goal; first freeze 48.1% | `bank_route_sixth`, 2cfbab1; `bank_route_fifth`, 6f0dfbb; `bank_route_fourth`, 1f2b4c9; `bank_route_third`, 42baa6f |
 | channels between partitions | at most 8 um | 4.32 um | `scripts/check_floorplan.py` on the top |
 | global-route overflow | none | bank 0, top 0 at placement | `bank_depth24`; `top_placement_depth24` run 4 and `top_route_guard`, 4f110b7 |
-| rev B cells per ECO | at most 1% of the level | bank 39 added of 32,699 (0.12%) on the fifth-pass bank; top 470 added of 53,800 (0.87%, patch stage only, first freeze) | `revb_eco_bank`, cec304a; `revb_eco_top` |
+| rev B cells per ECO | at most 1% of the level | bank 39 added of 32,287 (0.12%) on the sixth-pass bank (`revb_eco_bank`, 68a2886), 39 of 32,699 on the fifth-pass bank; top 470 added of 53,800 (0.87%, patch stage only, first freeze) | `revb_eco_bank`, cec304a; `revb_eco_top` |
 | static IR drop | 1.0% bank, 2.0% top, 3% across the levels | frozen RTL: bank 0.76% VDD, 0.62% VSS (`bank_route_sixth`, 2cfbab1), 0.73% (`bank_route_fifth`, 6f0dfbb), 1.31% before the register files' grid (`bank_route_fourth`, 1f2b4c9); first freeze: bank 0.89%; top 3.96%; 4.85% across the levels | `bank_route_third`, 42baa6f; `top_route_second` and `make_signoff_first`, d6b2f48 |
 | routing layers | M1 to M6 bank, M1 to M7 top | bank routed on M2 to M6, no router marker (`bank_route_sixth`, 2cfbab1; also `bank_route_fourth`, 1f2b4c9, and `bank_route_fifth`, 6f0dfbb); top routed on M2 to M7 with 5,315 router markers left | `bank_route_third`, 42baa6f; `top_route_second`, d6b2f48 |
 | bank setup and hold after routing | no negative slack at SS, TT, FF | frozen RTL, sixth pass: setup -61.1 ps at SS, output setup -68.4 ps, hold -0.8 ps (FF) (`bank_route_sixth`, 2cfbab1); fifth pass: -95.2, -30.8 and -4.6 ps (`bank_route_fifth`, 6f0dfbb); fourth pass: -65.3, -58.2 and -9.7 ps; first freeze: -108.4, -54.5 and -7.5 ps | `bank_route_fourth`, 1f2b4c9; `bank_route_third`, 42baa6f |
 | clock-pin slew at TT | at most 60 ps | frozen RTL: bank 53.3 ps (`bank_route_sixth`, 2cfbab1), 52.3 ps (`bank_route_fifth`, 6f0dfbb), 40.3 ps (`bank_route_fourth`, 1f2b4c9); first freeze: bank 69.4 ps (9 of 6,314 pins); top 117.2 ps (75 of 6,308 pins) | `bank_route_third`, 42baa6f; `top_route_second`, d6b2f48 |
-| top setup and hold after routing | no negative slack at SS, TT, FF | setup -226.6 ps at SS; hold -58.6 ps at SS; flat -226.6 ps and -48.4 ps | `top_route_second`, d6b2f48; `make_signoff_first`, d6b2f48 |
+| top setup and hold after routing | no negative slack at SS, TT, FF | not routed since the first freeze; after global route -231.3 ps setup, hold +8.3 / -7.7 ps (`top_miss_gates_pins`, 68a2886); first freeze: setup -226.6 ps at SS; hold -58.6 ps at SS; flat -226.6 ps and -48.4 ps | `top_route_second`, d6b2f48; `make_signoff_first`, d6b2f48 |
 | port register skew | 58.8 ps from the mean | frozen RTL: bank 79.6 ps at SS, 34 of 4,837 registers over (`bank_route_sixth`, 2cfbab1), 99.2 ps (`bank_route_fifth`, 6f0dfbb), 40.1 ps (`bank_route_fourth`, 1f2b4c9); first freeze: bank 65.9 ps; top 105.7 ps; flat 722 registers over at SS | `bank_route_third`, 42baa6f; `top_route_second`, d6b2f48; `make_signoff_first`, d6b2f48 |
-| whole sign-off | SIGNOFF PASS at both levels | frozen RTL: bank SIGNOFF OPEN, 25 checks passing and none failing (`bank_route_sixth`, 2cfbab1), SIGNOFF FAIL with 22 passing (`bank_route_fifth`, 6f0dfbb); first freeze: bank SIGNOFF OPEN; top SIGNOFF FAIL | `bank_route_third`, 42baa6f, and `make_signoff_first`, d6b2f48; `top_route_second`, d6b2f48 |
+| whole sign-off | SIGNOFF PASS at both levels | frozen RTL: bank SIGNOFF OPEN, 25 checks passing and none failing (`bank_route_sixth`, 2cfbab1), rev B on it SIGNOFF OPEN with 26 passing and none failing (`revb_eco_bank`, 68a2886), SIGNOFF FAIL with 22 passing (`bank_route_fifth`, 6f0dfbb); first freeze: bank SIGNOFF OPEN; top SIGNOFF FAIL | `bank_route_third`, 42baa6f, and `make_signoff_first`, d6b2f48; `top_route_second`, d6b2f48 |
 
 The top is over its planned size. Its eight 128-bit lane rotates (store data at
 E2, load data at E7) and the exact pseudo-LRU, which takes four hit updates a
