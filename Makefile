@@ -119,26 +119,40 @@ test-flow:
 		echo "== test-flow took $$(( $$(date +%s) - start )) s"; exit $$status
 
 # Whole sign-off
-# Both levels are built to GDS from a clean checkout, the bank first, since
-# the top reads its abstract and views. The bank's whole run goes beside the
-# top's build, and the top's whole run takes the router's threads once both
-# have ended: its levels check reads the bank's finished run, and a top run
-# started beside the bank's found none. Each level's whole run writes
-# build/signoff/NAME, and the own checks read both. A failing run does not
-# stop the next one, and the target fails if any did.
-SIGNOFF_TOP := signoff run -j $(ROUTE_THREADS_kowhai_lsu)
+# Both levels and both revisions are built to GDS from a clean checkout,
+# the bank first, since the top reads its abstract and views. Rev B of each
+# level is an ECO on rev A's routed database of that level, and rev B's top
+# reads rev B's bank. Each level's whole run reads the finished run of its
+# banks (its levels check), so a top's run starts once its bank's has ended.
+# Stages run side by side in three steps, each with a pinned thread count:
+# the bank's whole run (four threads) beside the top's route (twelve) and
+# rev B's bank (four); then the top's whole run (eleven) beside rev B's top
+# (four); then rev B's top run (eleven) beside the own checks. Each run writes
+# build/signoff/NAME, and the own checks read rev A's. A failing step does
+# not stop the next one, and the target fails if any did.
+SIGNOFF_TOP := signoff run -j 11
 
+.PHONY: signoff-top signoff-revb-bank signoff-revb-top
 signoff:
 	$(MAKE) synth
 	$(MAKE) route-bank views-bank
 	status=0; \
-	$(MAKE) -j 2 -k signoff-bank route-top || status=1; \
-	$(SIGNOFF_TOP) signoff/kowhai_lsu.toml || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -j 3 -k signoff-bank route-top signoff-revb-bank || status=1; \
+	$(MAKE) -j 2 -k signoff-top revb-top || status=1; \
+	$(MAKE) -j 2 -k signoff-revb-top own-checks || status=1; \
 	exit $$status
 
 signoff-bank:
 	$(SIGNOFF) signoff/lsu_bank.toml
+
+signoff-top:
+	$(SIGNOFF_TOP) signoff/kowhai_lsu.toml
+
+signoff-revb-bank: revb-bank
+	$(SIGNOFF) signoff/lsu_bank_revb.toml
+
+signoff-revb-top:
+	$(SIGNOFF_TOP) signoff/kowhai_lsu_revb.toml
 
 # Protocol models
 model:

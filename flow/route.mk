@@ -27,12 +27,14 @@ pr_settings = $(PD_COMMON) $(call src,$(PD_SCRIPTS)/settings_$(1).tcl $(PD_SCRIP
 GDS_ALLOW_EMPTY ?= fake(ram|regfile)
 
 # Routed database that each level finishes from
-# The repair after routing stays outside the chain. On the frozen RTL it
-# made the bank's setup WNS worse, -65.9 to -172.9 ps at SS, with a gate
-# copy sized on estimated wires that then drove 241.5 ps into six store
-# buffer entries' gate enables.
+# The top finishes from the repair after routing, an ECO that routes only
+# the nets that it changes. The bank finishes from its detailed route: on
+# the first freeze's bank the repair then routed every net again and made
+# setup WNS worse, -65.9 to -172.9 ps at SS, with a gate copy sized on
+# estimated wires that then drove 241.5 ps into six store buffer entries'
+# gate enables, and a new bank would take the top's whole chain again.
 ROUTED_lsu_bank := 5_route
-ROUTED_kowhai_lsu := 5_route
+ROUTED_kowhai_lsu := 5_3_repair
 
 # Stages of a level
 # Argument: level.
@@ -50,11 +52,9 @@ $(PR_BUILD)/$(1)/5_route.odb: $(PR_BUILD)/$(1)/5_1_grt.odb $(call src,$(PD_SCRIP
 	$$(call pr_run,$(1),detail_route,5_2_detail_route,NUM_THREADS=$(ROUTE_THREADS_$(1)))
 
 # Repair on the routed database
-# It repairs slew, hold and setup on the extracted wires and routes every
-# net again. On the first freeze's bank it took setup TNS from -24.1 to
-# -8.1 ns and hold from -10.8 to -5.2 ps (bank_route_third), but neither
-# level's chain takes it now (see ROUTED above).
-$(PR_BUILD)/$(1)/5_3_repair.odb: $(PR_BUILD)/$(1)/5_route.odb $(call src,$(PD_SCRIPTS)/route_repair.tcl)
+# It repairs slew, setup and hold on the extracted wires, moves only new and
+# changed cells and routes only their nets again.
+$(PR_BUILD)/$(1)/5_3_repair.odb: $(PR_BUILD)/$(1)/5_route.odb $(call src,$(PD_SCRIPTS)/route_repair.tcl $(PD_SCRIPTS)/eco_common.tcl)
 	$$(call pr_run,$(1),route_repair,5_3_route_repair,NUM_THREADS=$(ROUTE_THREADS_$(1)))
 
 $(PR_BUILD)/$(1)/6_final.odb $(PR_BUILD)/$(1)/6_final.def $(PR_BUILD)/$(1)/6_final.v \
@@ -79,7 +79,7 @@ $(PR_BUILD)/$(1)/final.gds: $(PR_BUILD)/$(1)/6_final.gds
 
 # Every stage reads the level's settings
 $(PR_BUILD)/$(1)/4_cts.odb $(PR_BUILD)/$(1)/5_1_grt.odb $(PR_BUILD)/$(1)/5_route.odb \
-$(PR_BUILD)/$(1)/6_final.odb: $(call pr_settings,$(1))
+$(PR_BUILD)/$(1)/5_3_repair.odb $(PR_BUILD)/$(1)/6_final.odb: $(call pr_settings,$(1))
 endef
 
 $(eval $(call pr_level,lsu_bank))

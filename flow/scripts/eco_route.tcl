@@ -3,6 +3,7 @@
 source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/settings_$::env(DESIGN).tcl
 source [file dirname [info script]]/route_settings_$::env(DESIGN).tcl
+source [file dirname [info script]]/eco_common.tcl
 set build $::env(BUILD_DIR)
 set reports $build/reports
 file mkdir $reports
@@ -179,6 +180,72 @@ foreach inst $added {
     $inst setPlacementStatus PLACED
 }
 
+# Size the patch's cells and buffer its nets
+# The patch's cells come with synthesis's sizes, which on rev B's top left
+# x1 cells driving their placed wires 472.5 ps short of setup. Rev A's
+# cells and nets are marked do-not-touch, so that the repair only sizes the
+# new cells and buffers the nets that the patch changed. Every wire takes
+# the placement estimate here. Cells that the repair adds join the patch's.
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use $hold_delay_cells
+set held_insts {}
+foreach inst [$block getInsts] {
+    if {![dict exists $is_added [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch true
+        lappend held_insts $inst
+    }
+}
+set patch_nets [dict create]
+foreach name $touched {
+    dict set patch_nets $name 1
+}
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            dict set patch_nets [[$iterm getNet] getName] 1
+        }
+    }
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $patch_nets [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch true
+        lappend held_nets $net
+    }
+}
+set before_repair [dict create]
+foreach inst [$block getInsts] {
+    dict set before_repair [$inst getName] [[$inst getMaster] getName]
+}
+estimate_parasitics -placement
+read_constraints $::env(SDC)
+puts "Patch placed, before its repair:\n[slack_summary]"
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -verbose
+puts "After the patch's repair:\n[slack_summary]"
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_repair $name]} {
+        lappend added $inst
+        dict set is_added $name 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                lappend touched [[$iterm getNet] getName]
+            }
+        }
+    } elseif {[dict get $before_repair $name] ne [[$inst getMaster] getName]} {
+        incr resized
+    }
+}
+foreach inst $held_insts {
+    $inst setDoNotTouch false
+}
+foreach net $held_nets {
+    $net setDoNotTouch false
+}
+puts "Patch after its repair: [llength $added] cells, $resized of them resized"
+
 # Take the fill off around each new cell
 # Only new cells move, so they need free sites near their places. A window
 # of 3 um to each side and two rows up and down is taken off, and the rows
@@ -220,138 +287,9 @@ foreach fill [$block getInsts] {
 puts "Fill cells taken off: $fill_removed"
 
 # Legalize the new cells with every other cell locked
-set locked {}
-foreach inst [$block getInsts] {
-    if {![dict exists $is_added [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement -max_displacement $legalize_reach
-check_placement -verbose
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-puts "Legalized [llength $added] new cells, [llength $locked] cells held in place"
+eco_legalize $is_added
 
-# Find wires cut on a pin at a gcell line
-# The detailed router works in tiles bounded by gcell lines, and rev A's
-# route left some wires split exactly on a tile edge that runs across a pin
-# of their own net. In the incremental route the tile on the far side of
-# such a split finds the pin through the wire but none of its access points,
-# and stops with DRT-1231 on a net that the patch never touched. These nets
-# are routed again as well. On the top this takes in a macro's clock net
-# from its driver. Its wire is drawn again between the same driver and pin,
-# so the tree's cells, places and sinks stay as they are.
-set grid [$block getGCellGrid]
-set grid_x [dict create]
-foreach x [$grid getGridX] {
-    dict set grid_x $x 1
-}
-set grid_y [dict create]
-foreach y [$grid getGridY] {
-    dict set grid_y $y 1
-}
-set decoder [odb::dbWireDecoder]
-set cut_nets [dict create]
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
-        continue
-    }
-
-    # Collect the wire's points on gcell lines with their layers
-    set ends {}
-    $decoder begin $wire
-    for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
-        lassign [$decoder getPoint] x y
-        if {![dict exists $grid_x $x] && ![dict exists $grid_y $y]} {
-            continue
-        }
-        if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-            lappend ends $x $y [[$decoder getLayer] getName]
-        } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
-            set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
-            lappend ends $x $y [[$via getBottomLayer] getName] $x $y [[$via getTopLayer] getName]
-        }
-    }
-    if {$ends eq {}} {
-        continue
-    }
-
-    # Collect the net's pin shapes
-    set shapes {}
-    foreach iterm [$net getITerms] {
-        foreach geometry [$iterm getGeometries] {
-            lassign $geometry layer rect
-            lappend shapes [$iterm getName] [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        foreach bpin [$bterm getBPins] {
-            foreach box [$bpin getBoxes] {
-                lappend shapes [$bterm getName] [[$box getTechLayer] getName] \
-                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-            }
-        }
-    }
-
-    # Keep the net if a point lies on a pin shape of its layer
-    foreach {pin layer x_min y_min x_max y_max} $shapes {
-        foreach {x y end_layer} $ends {
-            if {$end_layer eq $layer && $x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
-                dict set cut_nets [$net getName] "$pin, $layer at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
-            }
-        }
-    }
-}
-dict for {name place} $cut_nets {
-    if {[[$block findNet $name] getSigType] eq "CLOCK"} {
-        puts "Clock net with a wire cut on a pin, routed again: $name on $place"
-    } else {
-        puts "Wire cut on a pin: $name on $place"
-    }
-    lappend touched $name
-}
-puts "Nets with a wire cut on a pin, routed again: [dict size $cut_nets]"
-
-# Take the wires off every net that changed
-# Nets left without pins go, and the rest are routed again.
-set rerouted 0
-set emptied 0
-foreach name [lsort -unique $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        continue
-    }
-    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-        odb::dbNet_destroy $net
-        incr emptied
-        continue
-    }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-}
-puts "Nets to route: $rerouted, nets removed: $emptied"
-
-# Route the changed nets globally, then in detail
-global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set route_args [list -output_drc $reports/5_eco_route_drc.rpt -verbose 1]
-if {[info exists detail_route_iterations]} {
-    lappend route_args -droute_end_iter $detail_route_iterations
-}
-detailed_route {*}$route_args
-
-# Repair antennas and route again where the repair moved wires
-set antennas [check_antennas -report_file $reports/5_eco_antennas.rpt]
-if {$antennas > 0} {
-    repair_antennas -iterations $antenna_rounds
-    detailed_route {*}$route_args
-    set antennas [check_antennas -report_file $reports/5_eco_antennas.rpt]
-}
-puts "Antenna violations after routing: $antennas"
-
+# Route the changed nets again, with those whose wires are cut on a pin
+eco_unroute [concat $touched [eco_cut_nets]]
+eco_route_changed 5_eco
 write_db $build/5_route.odb

@@ -1,8 +1,14 @@
 # Timing and slew repair on the routed database
+#
+# An ECO on the routed wires: the repair sees the extracted wires of every
+# net that it leaves alone, new and changed nets take global-route
+# estimates, only new and changed cells move, and only the nets whose pins
+# or cells changed are routed again.
 
 source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/settings_$::env(DESIGN).tcl
 source [file dirname [info script]]/route_settings_$::env(DESIGN).tcl
+source [file dirname [info script]]/eco_common.tcl
 set build $::env(BUILD_DIR)
 set reports $build/reports
 file mkdir $reports
@@ -13,7 +19,6 @@ set block [ord::get_db_block]
 # Read the slow and fast corners' timing views
 read_corner_views
 set ::clock_tree_built 1
-read_constraints $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use $hold_delay_cells
@@ -30,48 +35,57 @@ foreach corner {slow fast} {
 read_constraints $::env(SDC)
 puts "Routed, before repair:\n[slack_summary]"
 report_check_types -max_slew -max_capacitance -violators > $reports/5_3_electrical_before.rpt
+set places [eco_cell_places]
+set pins [eco_net_pins]
 
-# Repair slew, hold and setup on the extracted wires
-# New and changed nets take global-route estimates. The shift paths stay
-# in the hold repair, as at the clock tree.
+# Repair slew and capacitance, then setup
+# Setup is repaired with the test ports held, as sign-off's functional mode
+# holds them. The clock tree's cells are left as they are.
 global_route -start_incremental
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
-read_constraints $::env(SDC)
+set test_ports [get_ports {scan_en test_mode}]
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_tns_percent -skip_pin_swap -verbose
-detailed_placement -max_displacement $legalize_reach
-check_placement -verbose
+puts "After setup repair, wires of changed nets estimated:\n[slack_summary]"
 
-# Route the repaired nets globally, then take the wires off every net
-# A detailed route that kept the other nets' wires started from over a
-# million markers on this kit, so every net is routed again along its
-# guides, the repaired ones along new guides.
-global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
-set rerouted 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
+# Repair hold last, so that it sees the final sizes
+# As at global route, the shift paths take part, paths from the two test
+# ports do not, and the macros' inputs take the larger hold uncertainty.
+# The lines that find the macros' clock pins repeat the global route's,
+# whose script is left as it is so that its stage is not built again.
+unset_case_analysis $test_ports
+set_false_path -hold -from $test_ports
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] in $::env(MACROS)} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                lappend macro_clock_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
     }
 }
-puts "Nets to route again: $rerouted"
-
-# Route every net and repair antennas
-set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -output_drc $reports/5_3_route_drc.rpt -verbose 1
-set antennas [check_antennas -report_file $reports/5_3_antennas.rpt]
-if {$antennas > 0} {
-    repair_antennas -iterations $antenna_rounds
-    detailed_route -output_drc $reports/5_3_route_drc.rpt -verbose 1
-    set antennas [check_antennas -report_file $reports/5_3_antennas.rpt]
+if {[llength $macro_clock_pins] > 0} {
+    set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clock_pins
 }
-puts "Antenna violations after repair: $antennas"
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+unset_path_exceptions -hold -from $test_ports
+read_constraints $::env(SDC)
+puts "After hold repair, wires of changed nets estimated:\n[slack_summary]"
 
-# Write the database before extraction
-# Extraction drops the router's patches from the database, and the bank's
-# first chain with this stage left three M2 items in final.odb that its GDS
-# lacked (sign-off's lvs, gds/wires).
+# Legalize the new and resized cells with every other cell locked
+set free [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] || [lindex [dict get $places $name] 0] ne [[$inst getMaster] getName]} {
+        dict set free $name 1
+    }
+}
+eco_legalize $free
+
+# Route the changed nets again, with those whose wires are cut on a pin
+eco_unroute [concat [eco_changed_nets $places $pins] [eco_cut_nets]]
+eco_route_changed 5_3
 write_db $build/5_3_repair.odb
 
 # Extract again and report
@@ -86,3 +100,7 @@ puts $summary [slack_summary]
 close $summary
 puts "After repair:\n[slack_summary]"
 report_check_types -max_slew -max_capacitance -violators > $reports/5_3_electrical_after.rpt
+foreach corner {slow fast} {
+    report_checks -scenes $corner -path_delay max -group_path_count 5 -digits 1 > $reports/5_3_repair_setup_$corner.rpt
+    report_checks -scenes $corner -path_delay min -group_path_count 5 -digits 1 > $reports/5_3_repair_hold_$corner.rpt
+}
