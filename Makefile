@@ -127,7 +127,7 @@ test-flow:
 # Stages run side by side in three steps, each with a pinned thread count:
 # the bank's whole run (four threads) beside the top's route (twelve) and
 # rev B's bank (four); then the top's whole run (eleven) beside rev B's top
-# (four); then rev B's top run (eleven) beside the own checks. Each run writes
+# (eight); then rev B's top run (eleven) beside the own checks. Each run writes
 # build/signoff/NAME, and the own checks read rev A's. A failing step does
 # not stop the next one, and the target fails if any did.
 SIGNOFF_TOP := signoff run -j 11

@@ -71,11 +71,14 @@ revb_env_kowhai_lsu     = MACROS="$(TOP_MACROS)" BLOCK_LIBS="$(REVB_DIR)/lsu_ban
 REVB_PROOF_SECONDS ?= 1800
 
 # Run one ECO stage script on one level
-# Arguments: level, script, log name, extra environment. Every ECO stage
-# takes four threads, the detailed router too, so that a trial repeats.
-REVB_THREADS := 4
+# Arguments: level, script, log name, extra environment. Each level's ECO
+# stages take a pinned thread count, the detailed router's too, so that a
+# trial repeats: the bank four, the top eight, since the top's ECO route took
+# 84 minutes at four threads.
+REVB_THREADS_lsu_bank := 4
+REVB_THREADS_kowhai_lsu := 8
 revb_run = @echo "== revb $(1): $(2)" && mkdir -p $(REVB_DIR)/$(1)/logs && \
-	env DESIGN=$(1) BUILD_DIR=$(REVB_DIR)/$(1) SDC=constraints/$(1).func.sdc NUM_THREADS=$(REVB_THREADS) \
+	env DESIGN=$(1) BUILD_DIR=$(REVB_DIR)/$(1) SDC=constraints/$(1).func.sdc NUM_THREADS=$(REVB_THREADS_$(1)) \
 	ECO_START=$(REVB_START_$(1)) ECO_NETLIST=$(REVB_DIR)/$(1)/eco/start.v \
 	ECO_PATCH=$(REVB_DIR)/$(1)/eco/patch.tcl $(revb_env_$(1)) $(4) \
 	/usr/bin/time -f "Elapsed %e s, peak memory %M KB" \
@@ -99,7 +102,8 @@ $(REVB_DIR)/$(1)/eco/patch.tcl: $(REVB_DIR)/$(1)/synth.v $(REVB_DIR)/$(1)/eco/st
 		|| { tail -n 25 $(REVB_DIR)/$(1)/logs/8_2_eco_patch.log; exit 1; }
 	@grep "changed\|patch:" $(REVB_DIR)/$(1)/logs/8_2_eco_patch.log | grep -v "  changed"
 
-$(REVB_DIR)/$(1)/5_route.odb: $(REVB_DIR)/$(1)/eco/patch.tcl $(call src,$(PD_SCRIPTS)/eco_route.tcl) $(call pr_settings,$(1))
+$(REVB_DIR)/$(1)/5_route.odb: $(REVB_DIR)/$(1)/eco/patch.tcl $(call src,$(PD_SCRIPTS)/eco_route.tcl $(PD_SCRIPTS)/eco_common.tcl) \
+		$(call pr_settings,$(1))
 	$$(call revb_run,$(1),eco_route,8_3_eco_route)
 
 $(REVB_DIR)/$(1)/6_final.odb $(REVB_DIR)/$(1)/6_final.def $(REVB_DIR)/$(1)/6_final.v \

@@ -168,10 +168,23 @@ proc eco_unroute {names} {
     puts "Nets to route: $rerouted, nets removed: $emptied"
 }
 
+# Set the routing layers for a route that keeps the other nets' wires
+# The global router counts the kept wires against each edge's capacity, so
+# the level's spare-capacity adjustment would count the same tracks twice.
+# On the routed top, with the adjustment kept, the incremental global route
+# of 5,849 repaired nets was still in its maze rounds after 50 minutes.
+proc eco_route_layers {} {
+    set_route_layers
+    set_global_routing_layer_adjustment $::signal_layers 0.0
+}
+
 # Route the nets without wires, globally then in detail, and repair antennas
-# Arguments: report name prefix.
+# The global route is bounded like the level's own, and left congested if
+# need be, since the detailed router then works on real tracks.
+# Argument: report name prefix.
 proc eco_route_changed {prefix} {
-    global_route -end_incremental -congestion_report_file $::reports/${prefix}_congestion.rpt
+    global_route -end_incremental -congestion_iterations $::route_rounds -allow_congestion -verbose \
+        -congestion_report_file $::reports/${prefix}_congestion.rpt
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
     set route_args [list -output_drc $::reports/${prefix}_route_drc.rpt -drc_report_iter_step 1 -verbose 1]
     if {[info exists ::detail_route_iterations]} {

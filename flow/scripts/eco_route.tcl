@@ -17,7 +17,7 @@ set dbu [$block getDbUnitsPerMicron]
 read_corner_views
 set ::clock_tree_built 1
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_route_layers
+eco_route_layers
 
 # Start the incremental global route on the routed database
 global_route -start_incremental

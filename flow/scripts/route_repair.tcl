@@ -22,7 +22,7 @@ set ::clock_tree_built 1
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use $hold_delay_cells
-set_route_layers
+eco_route_layers
 
 # Extract the routed wires
 # The kit has one set of extraction rules, so both corners read one SPEF.
@@ -82,6 +82,7 @@ foreach inst [$block getInsts] {
     }
 }
 eco_legalize $free
+write_db $build/5_3_repaired_placed.odb
 
 # Route the changed nets again, with those whose wires are cut on a pin
 eco_unroute [concat [eco_changed_nets $places $pins] [eco_cut_nets]]
