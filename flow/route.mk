@@ -27,9 +27,9 @@ pr_settings = $(PD_COMMON) $(call src,$(PD_SCRIPTS)/settings_$(1).tcl $(PD_SCRIP
 GDS_ALLOW_EMPTY ?= fake(ram|regfile)
 
 # Routed database that each level finishes from
-# The top finishes from the repair after routing, an ECO that routes only
-# the nets that it changes. The bank finishes from its detailed route: on
-# the first freeze's bank the repair then routed every net again and made
+# The top finishes from the repair after routing. The bank finishes from
+# its detailed route: on the first freeze's bank the repair after routing
+# (then one stage, every net routed again) made
 # setup WNS worse, -65.9 to -172.9 ps at SS, with a gate copy sized on
 # estimated wires that then drove 241.5 ps into six store buffer entries'
 # gate enables, and a new bank would take the top's whole chain again.
@@ -52,10 +52,14 @@ $(PR_BUILD)/$(1)/5_route.odb: $(PR_BUILD)/$(1)/5_1_grt.odb $(call src,$(PD_SCRIP
 	$$(call pr_run,$(1),detail_route,5_2_detail_route,NUM_THREADS=$(ROUTE_THREADS_$(1)))
 
 # Repair on the routed database
-# It repairs slew, setup and hold on the extracted wires, moves only new and
-# changed cells and routes only their nets again.
-$(PR_BUILD)/$(1)/5_3_repair.odb: $(PR_BUILD)/$(1)/5_route.odb $(call src,$(PD_SCRIPTS)/route_repair.tcl $(PD_SCRIPTS)/eco_common.tcl)
+# The first stage repairs slew, setup and hold on the extracted wires and
+# moves only new and resized cells, the second routes every net again.
+$(PR_BUILD)/$(1)/5_3_repair_place.odb: $(PR_BUILD)/$(1)/5_route.odb \
+		$(call src,$(PD_SCRIPTS)/route_repair.tcl $(PD_SCRIPTS)/eco_common.tcl)
 	$$(call pr_run,$(1),route_repair,5_3_route_repair,NUM_THREADS=$(ROUTE_THREADS_$(1)))
+
+$(PR_BUILD)/$(1)/5_3_repair.odb: $(PR_BUILD)/$(1)/5_3_repair_place.odb $(call src,$(PD_SCRIPTS)/route_repair_route.tcl)
+	$$(call pr_run,$(1),route_repair_route,5_4_route_repair_route,NUM_THREADS=$(ROUTE_THREADS_$(1)))
 
 $(PR_BUILD)/$(1)/6_final.odb $(PR_BUILD)/$(1)/6_final.def $(PR_BUILD)/$(1)/6_final.v \
 		$(PR_BUILD)/$(1)/6_final.spef &: \
@@ -79,7 +83,8 @@ $(PR_BUILD)/$(1)/final.gds: $(PR_BUILD)/$(1)/6_final.gds
 
 # Every stage reads the level's settings
 $(PR_BUILD)/$(1)/4_cts.odb $(PR_BUILD)/$(1)/5_1_grt.odb $(PR_BUILD)/$(1)/5_route.odb \
-$(PR_BUILD)/$(1)/5_3_repair.odb $(PR_BUILD)/$(1)/6_final.odb: $(call pr_settings,$(1))
+$(PR_BUILD)/$(1)/5_3_repair_place.odb $(PR_BUILD)/$(1)/5_3_repair.odb \
+$(PR_BUILD)/$(1)/6_final.odb: $(call pr_settings,$(1))
 endef
 
 $(eval $(call pr_level,lsu_bank))

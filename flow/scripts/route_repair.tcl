@@ -1,9 +1,9 @@
 # Timing and slew repair on the routed database
 #
-# An ECO on the routed wires: the repair sees the extracted wires of every
-# net that it leaves alone, new and changed nets take global-route
-# estimates, only new and changed cells move, and only the nets whose pins
-# or cells changed are routed again.
+# The repair sees the extracted wires of every net that it leaves alone, new
+# and changed nets take global-route estimates that count the kept wires,
+# and only new and resized cells move. The next stage routes every net
+# again (route_repair_route.tcl).
 
 source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/settings_$::env(DESIGN).tcl
@@ -82,26 +82,5 @@ foreach inst [$block getInsts] {
     }
 }
 eco_legalize $free
-write_db $build/5_3_repaired_placed.odb
-
-# Route the changed nets again, with those whose wires are cut on a pin
-eco_unroute [concat [eco_changed_nets $places $pins] [eco_cut_nets]]
-eco_route_changed 5_3
-write_db $build/5_3_repair.odb
-
-# Extract again and report
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/5_3_repair.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/5_3_repair.spef
-}
-read_constraints $::env(SDC)
-set summary [open $reports/5_3_repair_summary.txt w]
-puts $summary [slack_summary]
-close $summary
-puts "After repair:\n[slack_summary]"
-report_check_types -max_slew -max_capacitance -violators > $reports/5_3_electrical_after.rpt
-foreach corner {slow fast} {
-    report_checks -scenes $corner -path_delay max -group_path_count 5 -digits 1 > $reports/5_3_repair_setup_$corner.rpt
-    report_checks -scenes $corner -path_delay min -group_path_count 5 -digits 1 > $reports/5_3_repair_hold_$corner.rpt
-}
+eco_changed_nets $places $pins
+write_db $build/5_3_repair_place.odb
