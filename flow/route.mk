@@ -1,6 +1,6 @@
 # Scan, clock tree, routing, GDS and views
 
-.PHONY: route-bank views-bank route-top
+.PHONY: route-bank views-bank route-top repair-bank repair-top
 
 # Build folder of the back-end stages
 PR_BUILD ?= build
@@ -27,14 +27,17 @@ pr_settings = $(PD_COMMON) $(call src,$(PD_SCRIPTS)/settings_$(1).tcl $(PD_SCRIP
 GDS_ALLOW_EMPTY ?= fake(ram|regfile)
 
 # Routed database that each level finishes from
-# The top finishes from the repair after routing. The bank finishes from
-# its detailed route: on the first freeze's bank the repair after routing
-# (then one stage, every net routed again) made
-# setup WNS worse, -65.9 to -172.9 ps at SS, with a gate copy sized on
-# estimated wires that then drove 241.5 ps into six store buffer entries'
-# gate enables, and a new bank would take the top's whole chain again.
+# Both levels finish from their detailed route, and the repair after routing
+# (make repair-top, repair-bank) stays outside the chain. On the fourth-pass
+# top it took setup from -279.2 to -239.7 ps at SS (TNS -100.1 to -64.7 ns),
+# but routing every net again moved the clock tree's wires and left longer
+# port wires behind its hold cells: hold at FF went from -22.4 to -34.7 ps
+# and slew over the limit from 15 to 167 pins (runs/top_route_repair.rst).
+# On the first freeze's bank it made setup worse, -65.9 to -172.9 ps, with a
+# gate copy sized on estimated wires that then drove 241.5 ps into six store
+# buffer entries' gate enables.
 ROUTED_lsu_bank := 5_route
-ROUTED_kowhai_lsu := 5_3_repair
+ROUTED_kowhai_lsu := 5_route
 
 # Stages of a level
 # Argument: level.
@@ -115,6 +118,7 @@ $(BANK_VIEWS)_%.lib: $(PR_BUILD)/lsu_bank/6_final_%.lib
 	cp $< $@
 
 route-bank: $(PR_BUILD)/lsu_bank/final.odb $(PR_BUILD)/lsu_bank/final.gds
+repair-bank: $(PR_BUILD)/lsu_bank/5_3_repair.odb
 views-bank: $(PR_BUILD)/lsu_bank/final.odb $(PR_BUILD)/lsu_bank/final.gds $(PR_BUILD)/lsu_bank/6_final.lef $(foreach corner,SS TT FF,$(PR_BUILD)/lsu_bank/6_final_$(corner).lib) \
 	$(BANK_VIEWS).lef $(BANK_VIEWS).gds $(foreach corner,SS TT FF,$(BANK_VIEWS)_$(corner).lib)
 
@@ -155,3 +159,4 @@ $(PR_BUILD)/kowhai_lsu/6_final.gds: GDS_BLOCKS = $(BANK_GDS)
 $(PR_BUILD)/kowhai_lsu/6_final.gds: $(BANK_GDS)
 
 route-top: $(PR_BUILD)/kowhai_lsu/final.odb $(PR_BUILD)/kowhai_lsu/final.gds
+repair-top: $(PR_BUILD)/kowhai_lsu/5_3_repair.odb
