@@ -616,6 +616,33 @@ timing model and are estimates.
      - 0
      - 0 router
      - not reported
+   * - ``top_route_repair``, repair after routing, every net routed again (not adopted)
+     - kowhai_lsu
+     - detailed route to zero markers in eight iterations, flow's extraction
+     - -239.7
+     - -64,737
+     - -34.7 (FF)
+     - 0
+     - 0 router
+     - not reported
+   * - ``revb_sizing``, bank ECO with the patch's cells sized, flow's extraction
+     - lsu_bank rev B
+     - ECO route to zero markers, GDS
+     - -68.2
+     - -3,731
+     - -0.9 (FF)
+     - 0
+     - 0 router
+     - 5,050 (48.1%)
+   * - ``revb_sizing``, bank whole sign-off
+     - lsu_bank rev B
+     - GDS, whole sign-off (SIGNOFF OPEN, 26 passing, none failing)
+     - -68.4
+     - not reported
+     - -0.9 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 4,950 (48.1%)
 
 The two scratch global routes started from the second pass's clock-tree
 database and were not drawn; each global route ended with no overflow

@@ -45,12 +45,14 @@ hold -0.8 ps at FF on 3 scan inputs, port skew 79.6 ps against 58.8 ps, and
 the die at 27,054 um2 against the 27,000 um2 goal at the specification's 48%
 (48.1% routed).
 
-**Bank, rev B** (`runs/revb_eco_bank.rst`, commit 1f4489b, picture
-`runs/lsu_bank_revb_route_sixth.png`). The ECO on the sixth-pass bank adds 39
-cells and removes 34 (0.12% against 1%, no new register) and routes with no
-marker. Its whole run is SIGNOFF OPEN with 26 checks passing and none
-failing: setup -150.4 ps at SS (`frz_in` into the patched `u_control.held`),
-and rev A's output setup, hold, port skew and die goal.
+**Bank, rev B** (`runs/revb_sizing.rst`, commit d8f6df7). The ECO on the
+sixth-pass bank now sizes its own cells: it adds 41 cells and removes 34
+(0.13% against 1%, none of rev A's moved or resized, no new register) and
+routes with no marker. Its whole run is SIGNOFF OPEN with 26 checks passing
+and none failing, and its misses are rev A's: setup -61.8 ps at SS on
+`cmd_op`, output setup -68.4 ps, hold -0.9 ps at FF on 3 scan inputs, port
+skew 79.6 ps and the die goal. The patched `frz_in` cone (-150.4 ps before
+the sizing step, `runs/revb_eco_bank.rst`) is off the failing list.
 
 **Top, rev A** (`runs/top_route_fourth.rst`, commits 64f763d and a89ec1f, picture
 `runs/kowhai_lsu_route_fourth.png`). The top is routed in detail to zero
@@ -128,9 +130,12 @@ Open (each a row in `signoff/pending`):
 - the open review findings DR-16 to DR-18, DR-24, DR-33 and DR-43;
 - mutant survivors (see above; 91 is seen but has no count in the cost
   model, the rest are argued equivalent at the ports in `runs/mutants.rst`);
-- the repair after routing, outside the chain since it made the bank's
-  setup worse on the first freeze, and no hold repair after routing at the
-  top;
+- the repair after routing, outside the chain (`make repair-top`,
+  `repair-bank`): on the fourth-pass top it took setup from -279.2 to
+  -239.7 ps at SS, but routing every net again moved the clock tree's wires,
+  and hold at FF fell from -22.4 to -34.7 ps and 167 pins broke the slew
+  limit (`runs/top_route_repair.rst`); on the first freeze it made the
+  bank's setup worse;
 - make weaknesses: a stage script changed and changed back rebuilds its
   stages (the stamps follow content but carry the date of the last change),
   and a remade finish stage did not refresh `final.odb` in the same
