@@ -18,10 +18,10 @@ top SIGNOFF OPEN with 24 passing and none failing (run top_route_fourth).
 Each open item is listed under "Open misses". Timing figures through an SRAM
 are estimates, because the SRAMs' Liberty views are generated from the macro
 sizes and not characterised. ``make handoff`` writes the hand-off views (GDS,
-LEF, Liberty, netlist, SPEF and SDC) of both levels and both revisions; it has
-built the bank's views of both revisions and the top's of rev A on the
-present databases. The top's rev B database is routed (run revb_eco_top),
-but its views and its sign-off run are not yet recorded here.
+LEF, Liberty, netlist, SPEF and SDC) of both levels and both revisions, and
+each of its four targets has built and checked its views on the present
+routed databases. The top's rev B database is routed and has had a whole
+sign-off run, SIGNOFF FAIL with 24 checks passing (run revb_eco_top).
 
 Outline
 -------
@@ -471,14 +471,17 @@ the first freeze's routed top unless the row says otherwise. The fifth pass's
 bank tree came out much wider than the fourth's, because the tree builder
 clustered the clock gates four to a leaf buffer within 176 um. The sixth pass
 clusters them ten within 50 um and keeps the bank's clock buffers out of the
-repair, which took the port skew from 99.2 ps to 79.6 ps. Its register skew
-and insertion delay after routing were not read, so those rows still give the
-fifth pass. The frozen RTL's top tree delays every leaf that leads the
+repair, which took the port skew from 99.2 ps to 79.6 ps. Its own run did not
+read its register skew and insertion delay, so those rows still give the
+fifth pass. On sign-off's own registers in the top's run, the routed bank
+reads a register skew of 102.0 ps and an insertion delay of 267.5 ps (run
+top_route_fourth). The frozen RTL's top tree delays every leaf that leads the
 registers' mean toward it and leaves late leaves as built, so 206 registers
 stand more than 58.8 ps off the mean. On the routed top of run
 top_route_fourth the clock pins stay within the 60 ps slew limit at TT, and
 25 of 1,751 port registers stand more than 58.8 ps off the mean (90.1 ps at
-most, ``cmd_set[0]``); its register skew and insertion delay were not read.
+most, ``cmd_set[0]``), and on sign-off's own registers the register skew is
+155.7 ps and the insertion delay 654.0 ps.
 The gate lead of the frozen RTL has not been measured in the bank, and at the
 top only at the tree of run top_tree_balance (mean 51.0 ps, largest 69.5 ps).
 The insertion delay at TT has not been recorded at either level.
@@ -576,7 +579,11 @@ The budgets are not met yet at the ports. On the third freeze's routed top
 (``slot_store`` and ``slot_wdata`` into their E1 registers), so those inputs
 must stay stable for 21.6 ps after the edge until this is closed, and the
 ``freeze`` output misses its budget by 86.5 ps at SS, launched by
-``u_bank3/frz_out``. On the first freeze's routed top
+``u_bank3/frz_out``. A repair after routing on that top took setup at SS
+from -279.2 ps to -239.7 ps by the flow's extraction, but once every net was
+routed again hold at FF fell from -22.4 ps to -34.7 ps and 167 pins stood
+over the slew limit, so the repair is not adopted (run top_route_repair).
+On the first freeze's routed top
 (run top_route_second), hold failed by 58.6 ps at SS from ``slot_wdata`` and
 ``axi_rdata`` to their first registers, which are clocked up to 106 ps after
 the mean. Until this is closed, those inputs must stay stable for 58.6 ps
@@ -749,11 +756,15 @@ revisions. The Kowhai-LSU interface describes rev A only. Rev B's rules are
 in the Rev B RTL patches document, sections "Forced drains two entries before
 full" and "Shared load pass in a cluster".
 
-Rev B's bank ECO runs on rev A's routed bank of the sixth pass. It adds 39
-cells and removes 34 (0.12% against the 1% limit), every changed register is
-proved, and it routes with no marker. Its whole sign-off run is SIGNOFF OPEN
-with 26 checks passing and none failing; its setup miss (-150.4 ps at SS,
-``frz_in`` into the patched freeze logic) is rev B's own (run revb_eco_bank).
+Rev B's bank ECO runs on rev A's routed bank of the sixth pass. The ECO
+stage now sizes and buffers the patch's own cells after placing them, with
+every rev A cell held. The patch adds 41 cells and removes 34 (0.13% against
+the 1% limit), moves or resizes none of rev A's cells, adds no register and
+routes with no marker. Its whole sign-off run is SIGNOFF OPEN with 26 checks
+passing and none failing, and its misses are rev A's: setup -61.8 ps at SS
+on ``cmd_op``, output setup -68.4 ps, hold -0.9 ps at FF, port skew 79.6 ps
+and the die goal (run revb_sizing). Before the sizing step, the patched
+``frz_in`` cone missed setup by 150.4 ps at SS (run revb_eco_bank).
 
 Rev B's top ECO runs on rev A's routed top of the fourth pass. It adds 217
 cells and removes 139 (0.36%), moves or resizes none and adds no register,
@@ -761,7 +772,9 @@ its patch is proved against rev B's netlist, and it routes with no marker.
 Its whole sign-off run passes equiv, rtl, frozen, bench under rev B's rules,
 routing, DRC and LVS, and misses setup by 472.5 ps at SS in the patched
 pass-number logic, against rev A's 279.2 ps (run revb_eco_top). Its other
-misses at the ports are rev A's.
+misses at the ports are rev A's. The ECO stage now sizes the patch's own
+cells at the top as well, and the figures of the top rebuilt with that step
+belong in run revb_sizing, which so far records the bank alone.
 
 Open misses
 -----------
@@ -810,27 +823,30 @@ says otherwise.
      - open
    * - ``lsu_bank_revb:slack``
      - rev B bank setup and hold
-     - rev B on the fifth pass's bank. Setup -114.1 ps at SS on 341 of
-       14,679 endpoints (-7.67 ns in all), from ``cmd_op[1]`` to
-       ``u_control.held``. Output setup -31.4 ps on 15 of 347 outputs and hold
-       -4.6 ps at FF on 12 scan inputs, as in rev A.
-     - revb_eco_bank
+     - rev B on the sixth pass's bank. Setup -61.8 ps at SS on 298 of
+       14,679 endpoints (-2.58 ns in all), ``cmd_op[1]`` into data SRAM 0's
+       address, rev A's class. Output setup -68.4 ps on 52 of 347 outputs,
+       ``current_forward`` to ``res_data``, and hold -0.9 ps at FF on 3
+       store-buffer scan inputs, as in rev A. The ECO's sizing of its own
+       cells took the patched cone (``frz_in[1]`` to ``u_control.held``,
+       -150.4 ps in run revb_eco_bank) off the failing list.
+     - revb_sizing
      - open
    * - ``lsu_bank_revb:clocks``
      - rev B bank port register skew
-     - port skew 99.2 ps at SS against 58.8 ps, rev A's tree unchanged by
-       the ECO
-     - revb_eco_bank
+     - port skew 79.6 ps at SS against 58.8 ps on 34 of 4,837 port
+       registers, rev A's tree of the sixth pass unchanged by the ECO
+     - revb_sizing
      - open
    * - ``lsu_bank_revb:goals``
      - rev B bank outline
      - die 27,054 um2 against 27,000 um2, rev A's frozen outline
-     - revb_eco_bank
+     - revb_sizing
      - open
    * - ``lsu_bank_revb:record``
      - rev B bank sign-off record
      - no record row, since the rev B bank is not a sign-off candidate
-     - revb_eco_bank
+     - revb_sizing
      - open
    * - ``kowhai_lsu:ir``
      - top static IR drop
@@ -844,21 +860,28 @@ says otherwise.
      - setup -279.2 ps at SS on 1,637 of 18,854 endpoints (-99.9 ns in all),
        a bank's ``miss_line`` through the early read's compare into entry
        0's gate and the report's match into the entries (DR-33); setup at TT
-       and FF passes. Output setup -86.5 ps on ``freeze``. Hold -13.4, -12.3
-       and -21.6 ps at SS, TT and FF on slot inputs, with no hold repair
-       after routing.
-     - top_route_fourth
+       and FF passes. Output setup -86.5 ps at SS on ``freeze`` (6 of 758
+       outputs). Hold -13.4, -12.3 and -21.6 ps at SS, TT and FF on 2, 4 and
+       63 slot inputs, with no hold repair after routing. The repair after
+       routing took setup to -239.7 ps (-64.7 ns in all), but with every net
+       routed again it took hold at FF to -34.7 ps and slew over the limit
+       to 167 pins, so it is not adopted.
+     - top_route_fourth, top_route_repair
      - open
    * - ``kowhai_lsu:clocks``
      - top port register skew
      - 90.1 ps at SS against 58.8 ps on 25 of 1,751 port registers (80.7 ps
-       at TT, 73.5 ps at FF). Clock-pin slew passes.
+       at TT, 73.5 ps at FF), ``cmd_set[0]`` clocked 90 ps after the mean.
+       Clock-pin slew passes. The tree's last branch nets drive their
+       leaves unbuffered over up to 240 um.
      - top_route_fourth
      - open
    * - ``kowhai_lsu:electrical``
      - top signal slew
-     - over 320 ps on 15 pins at SS and 1 at TT and FF, worst 363 ps
-     - top_route_fourth
+     - over 320 ps on 15 pins at SS and 1 at TT and FF, worst 363 ps, with
+       no repair after routing in the chain. The repair stage left 167 pins
+       over the limit behind its hold cells once every net was routed again.
+     - top_route_fourth, top_route_repair
      - open
    * - ``kowhai_lsu:levels``
      - hierarchy check
@@ -870,11 +893,49 @@ says otherwise.
      - no record row, since the top is not yet a sign-off candidate
      - top_route_fourth
      - open
+   * - ``kowhai_lsu_revb:slack``
+     - rev B top setup and hold
+     - setup -472.5 ps at SS on 1,869 of 18,854 endpoints (-123.5 ns in
+       all), ``u_request.e1_store`` into the patched ``req_npass`` cone,
+       whose cells keep synthesis's sizes (rev A -279.2 ps). Output setup
+       -86.5 ps on ``freeze`` and hold -12.8, -11.9 and -23.4 ps at SS, TT
+       and FF on slot inputs, as in rev A.
+     - revb_eco_top
+     - open
+   * - ``kowhai_lsu_revb:clocks``
+     - rev B top port register skew
+     - port skew 89.0 ps at SS against 58.8 ps on 30 of 1,751 port
+       registers, rev A's tree unchanged by the ECO
+     - revb_eco_top
+     - open
+   * - ``kowhai_lsu_revb:electrical``
+     - rev B top signal slew
+     - over 320 ps on 67 pins at SS, worst 423.6 ps at ``eco_revb_45846/C``
+       in the patched cone, and rev A's one pin at TT and FF
+     - revb_eco_top
+     - open
+   * - ``kowhai_lsu_revb:ir``
+     - rev B top static IR drop
+     - 2.31% on ``VDD`` against 2.0% at ``u_bank3``, as in rev A
+     - revb_eco_top
+     - open
+   * - ``kowhai_lsu_revb:levels``
+     - rev B hierarchy check
+     - open because the rev B bank's own whole run is OPEN
+     - revb_eco_top
+     - open
+   * - ``kowhai_lsu_revb:record``
+     - rev B top sign-off record
+     - no record row, since the rev B top is not a sign-off candidate
+     - revb_eco_top
+     - open
    * - ``top_cells``
      - size of the top
-     - 46,272 synthesized cells at the freeze and 45,559 with the tag change,
-       against 18,000 planned
-     - rtl_second_placement, top_tree_second
+     - 46,283 synthesized cells at the third freeze against the 18,000
+       planned (41,000 in the corrected plan, 40,996 at the first freeze),
+       and 60,792 placed. The lane rotates and the exact pseudo-LRU account
+       for most of it.
+     - top_route_fourth
      - open
    * - ``flat_timing``
      - timing across both levels
@@ -926,16 +987,18 @@ says otherwise.
      - the plan's clock-tree targets
      - bank port skew 79.6 ps against 58.8 ps at SS with the gates ten within
        50 um and the clock buffers kept out of the repair (frozen RTL, sixth
-       pass), whose register spread after routing was not read. In the fifth
-       pass, register skew 167.2 ps against 60 ps with a mean of 256.0 ps
+       pass), whose register spread that pass's own run did not read. In
+       the fifth pass, register skew 167.2 ps against 60 ps with a mean of 256.0 ps
        against 280 ps, and port skew 99.2 ps. Top skew 171.5 ps against
        100 ps, top insertion 567.0 ps against 560 ps and gate lead up to
        107.8 ps against 60 ps (first freeze). The frozen RTL's top puts its
        registers at 573.8 to 714.3 ps at the tree's estimate, mean 616.3 ps
-       against 560 ps, with 206 more than 58.8 ps off the mean. Neither tree
-       of the frozen RTL's top has been measured after routing.
+       against 560 ps, with 206 more than 58.8 ps off the mean. After
+       routing, on sign-off's own registers, bank skew 102.0 ps and
+       insertion 267.5 ps against 60 ps and 280 ps, and top skew 155.7 ps
+       and insertion 654.0 ps against 100 ps and 560 ps.
      - bank_route_sixth, bank_route_fifth, top_route_second,
-       top_tree_second
+       top_tree_second, top_route_fourth
      - open
    * - ``review_open``
      - open findings of the design review
@@ -943,7 +1006,12 @@ says otherwise.
        before the tree. DR-17, ``res_side`` and ``res_slots`` to the top's
        lane gates, -50 ps estimated and -11.0 ps at placement. DR-18, 53 to
        56 ps of OCV between bank trunks that no budget counts. DR-24, a
-       store buffer depth of 24 without a functional reason.
+       store buffer depth of 24 without a functional reason. Each of these
+       needs an RTL or budget change. The review of the plan at the third
+       freeze (6418be4) left DR-33 open, the miss tracker's report merge and
+       early read into the entry registers and entry 0's gate (-196.9 and
+       -231.3 ps at the top's global route of 7471158), and DR-43, the store
+       buffer depth as in DR-24.
      - design review table
      - open
    * - ``mutant_survivors``
@@ -956,25 +1024,34 @@ says otherwise.
      - open
    * - ``revb_top_eco``
      - rev B at the top
-     - patch stage only (470 cells added, 145 removed, 44 registers
-       proved), not placed, routed or signed off
+     - routed on the fourth pass's top with no marker, 217 cells added and
+       139 removed of 60,800 (0.36%), no new register, patch proved. The
+       flow's extraction reads setup -472.5 ps at SS in the patched
+       ``req_npass`` cone, whose cells keep synthesis's sizes, since this
+       ECO was built without a sizing step for its own cells.
      - revb_eco_top
      - open
    * - ``revb_signoff``
      - rev B sign-off
-     - no whole sign-off run of the rev B top. The rev B bank on the
-       fifth-pass bank is routed and has a whole sign-off run, SIGNOFF FAIL
-       with 23 checks passing, whose misses are the ``lsu_bank_revb`` rows.
-     - revb_eco_bank
+     - both rev B levels have whole sign-off runs. The bank is SIGNOFF OPEN
+       with 26 checks passing and none failing, as again after the ECO's
+       sizing step (run revb_sizing). The top is SIGNOFF FAIL with
+       24 passing, its structure check failing on an allow list left from
+       the four-entry tracker, which is now corrected and passes alone. The
+       top's other misses are the ``kowhai_lsu_revb`` rows. No whole run of
+       the rev B top with the corrected configuration has been made.
+     - revb_eco_bank, revb_eco_top
      - open
    * - ``handoff_views``
      - hand-off views
-     - ``make handoff-lsu_bank handoff-revb-lsu_bank`` builds and checks the
-       bank's ten files at both revisions from the fifth-pass bank and its rev
-       B ECO. The top's views of either revision wait for a routed top. The shift-mode SDC,
-       read in OpenROAD, leaves the registers behind the clock gates without a
-       rising clock (``test_mode`` held at 1), which the target reports as a
-       warning.
+     - ``make handoff-lsu_bank`` (43 s) and ``handoff-revb-lsu_bank``
+       (108 s) on the sixth pass's bank, and ``handoff-kowhai_lsu`` (413 s)
+       and ``handoff-revb-kowhai_lsu`` (382 s) on the fourth pass's top,
+       each of the 40 files checked non-empty. ``make handoff`` has not run
+       in one invocation from an empty build folder. The shift-mode SDC,
+       read in OpenROAD, leaves the registers behind the clock gates without
+       a rising clock (``test_mode`` held at 1), which the target reports as
+       a warning.
      - none
      - open
    * - ``release_1_0``
@@ -995,5 +1072,6 @@ says otherwise.
 
 The items that reach your side are the port hold, the port registers'
 spread and the insertion delay (which set the clock you must deliver), the
-top's IR drop, DRC and LVS, and the hand-off views of the frozen RTL, which
-have not been written.
+top's IR drop, DRC and LVS, and the hand-off views, which have been built for
+both levels and revisions but not yet in one invocation from an empty build
+folder.
