@@ -62,7 +62,7 @@ REVB_START_kowhai_lsu  ?= $(PR_BUILD)/kowhai_lsu/final.odb
 REVB_LIBS_lsu_bank     := $(SLOW_LIB_FILES) $(call macro_libs,$(BANK_MACROS))
 REVB_LIBS_kowhai_lsu   := $(SLOW_LIB_FILES) $(call macro_libs,$(TOP_MACROS)) $(REVB_DIR)/lsu_bank/6_final_SS.lib
 revb_env_lsu_bank       = MACROS="$(BANK_MACROS)"
-revb_env_kowhai_lsu     = MACROS="$(TOP_MACROS)" BLOCK_LIBS="$(REVB_DIR)/lsu_bank/6_final_SS.lib" \
+revb_env_kowhai_lsu     = MACROS="$(TOP_MACROS)" ECO_SIZE_ONLY=1 BLOCK_LIBS="$(REVB_DIR)/lsu_bank/6_final_SS.lib" \
 	BLOCK_LIBS_SLOW="$(REVB_DIR)/lsu_bank/6_final_SS.lib" BLOCK_LIBS_FAST="$(REVB_DIR)/lsu_bank/6_final_FF.lib"
 
 # Time for the proofs of the endpoints that simulation finds unchanged

@@ -220,8 +220,16 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 read_constraints $::env(SDC)
 puts "Patch placed, before its repair:\n[slack_summary]"
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -verbose
+if {[env_or_empty ECO_SIZE_ONLY] eq "1"} {
+    # The top's patch drives held registers directly, and the repair cannot
+    # put a buffer before a held cell's pin (RSZ-3006 stopped repair_design
+    # on the pass-number registers), so there the repair only sizes.
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap \
+        -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
+} else {
+    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -verbose
+}
 puts "After the patch's repair:\n[slack_summary]"
 set resized 0
 foreach inst [$block getInsts] {
