@@ -82,3 +82,94 @@ setup, hold, port skew (79.6 ps) and die goal are rev A's. The ECO's first
 route of this pass, with the level's adjustment kept, had given the same
 figures (setup -68.2 ps, TNS -3,778 ps, 41 cells); it was routed again once
 the adjustment changed.
+
+Top
+---
+
+``make revb-top`` on the fourth-pass top (``top_route_fourth``) and the rev
+B bank above, then ``make revb-compare-kowhai_lsu`` and ``make
+signoff-revb-top`` (``signoff run -j 11 signoff/kowhai_lsu_revb.toml``). The
+patch itself is unchanged: 217 cells added, 139 removed, 44 pins rewired and
+116 existing nets touched, its 44 changed endpoints proved equal to rev B's
+netlist.
+
+The first ECO route with the sizing step stopped in ``repair_design``::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'req_npass\[8\]$_SDFF_PN0_/D' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net eco_revb_net_79
+
+since the top's patch drives rev A's pass-number registers directly, and the
+repair cannot put a buffer before a held cell's pin. At the top the repair
+therefore only sizes (``ECO_SIZE_ONLY``: ``repair_timing`` without
+buffering, cloning, buffer removal or pin swaps; commit 0b2c687). The bank's
+ECO runs the same commands as before, so its routed database of this pass
+stands; its build outputs were re-dated in stage order rather than built a
+third time. The ECO route then took 2,771 s at eight threads with a peak of
+30.5 GB::
+
+    Patch applied: 217 cells added
+    Patch placed, before its repair:
+    slow  setup  WNS   -279.1 ps  TNS   -55599.4 ps
+    [INFO RSZ-0094] Found 1134 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 77 instances: 17 up, 0 up match, 0 down, 60 VT
+    After the patch's repair:
+    slow  setup  WNS   -159.1 ps  TNS   -53492.3 ps
+    Patch after its repair: 217 cells, 50 of them resized
+    Nets with a wire cut on a pin, routed again: 85
+    Nets to route: 472, nets removed: 139
+    [INFO DRT-0199]   Number of violations = 3914.
+    [INFO DRT-0199]   Number of violations = 466.
+    [INFO DRT-0199]   Number of violations = 347.
+    [INFO DRT-0199]   Number of violations = 11.
+    [INFO DRT-0199]   Number of violations = 0.
+    Antenna violations after routing: 0
+
+The size check::
+
+    eco_compare: kowhai_lsu: added                                     217
+    eco_compare: kowhai_lsu: removed                                   139
+    eco_compare: kowhai_lsu: resized                                   0
+    eco_compare: kowhai_lsu: moved                                     0
+    eco_compare: kowhai_lsu: added, resized or moved                   217 (0.36%)
+    eco_compare: kowhai_lsu: new registers                             0
+    eco_compare: kowhai_lsu: PASS
+
+The flow's extraction of the finished rev B top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow's extraction)
+     - rev A, ``top_route_fourth``
+     - rev B, ``revb_eco_top``
+     - rev B, sized patch
+   * - setup WNS at SS
+     - -279.2 ps
+     - -472.5 ps
+     - -280.3 ps
+   * - setup TNS at SS
+     - -100,094 ps
+     - -123,775 ps
+     - -125,982 ps
+   * - hold WNS at FF
+     - -22.4 ps
+     - -24.2 ps
+     - -24.1 ps
+   * - pins over the slew limit (flow)
+     - 15
+     - not read
+     - 58
+
+The worst path is rev A's class again, a bank's ``miss_line`` into entry 0's
+clock gate (-280.3 ps). The patched ``req_npass`` cone no longer leads, but
+two of its effects remain:
+
+* the request stage's gate enables read -224.8 ps, behind the core reset
+  register, whose clock-to-output rose from 54.9 ps to 151.2 ps. The patch
+  connects four new cells (``eco_revb_68654``, ``68667``, ``68680`` and
+  ``68694``) directly to ``core_rst_n$_DFF_PN0_/QN``, the unbuffered start
+  of rev A's reset repeater chain, and their wire loads that register. The
+  patch script follows an input port through its buffers to a buffered
+  point but does not do so for a register's output;
+* the slew of the patched cone's own nets (worst 400.9 ps at
+  ``eco_revb_45007/C``), which sizing alone did not bring under the limit.

@@ -643,6 +643,15 @@ timing model and are estimates.
      - 0
      - 0 router, 0 deck
      - 4,950 (48.1%)
+   * - ``revb_sizing``, top ECO with the patch's cells sized, flow's extraction
+     - kowhai_lsu rev B
+     - ECO route to zero markers, GDS
+     - -280.3
+     - -125,982
+     - -24.1 (FF)
+     - 0
+     - 0 router
+     - 7,775 (73.9%)
 
 The two scratch global routes started from the second pass's clock-tree
 database and were not drawn; each global route ended with no overflow

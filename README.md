@@ -86,8 +86,15 @@ does, record, and structure on an allow list left from the four-entry
 tracker, which is now corrected and passes alone.
 
 **Hand-off views.** `make handoff` builds and checks the ten files of each
-level and revision; each of the four targets has run on the present routed
-databases (43 s to 413 s each).
+level and revision; each of the four targets has run (43 s to 413 s each),
+rev B's on its ECO databases from before the sizing step, which make now
+builds again from the sized ones.
+
+**Release bars.** `signoff run --release` on both bank revisions ends
+SIGNOFF FAIL on exactly the items that their whole runs list as open (slack,
+clocks, goals, record; `runs/release_runs.rst`). The top's release runs were
+not made, since its whole runs already fail or stand open on checks that the
+release bars fail.
 
 **Not done.** `make signoff` has not yet run from an empty build folder in
 one invocation (each stage has been built from empty by the same make
