@@ -173,3 +173,27 @@ two of its effects remain:
   point but does not do so for a register's output;
 * the slew of the patched cone's own nets (worst 400.9 ps at
   ``eco_revb_45007/C``), which sizing alone did not bring under the limit.
+
+The whole sign-off run of the rev B top (``make signoff-revb-top``, about
+53 minutes at eleven threads, beside nothing else) ends::
+
+    SIGNOFF OPEN kowhai_lsu_revb (not signed off): 25 passed; open: ir, slack, clocks, electrical, levels, record; not applicable: antenna, rebuilt, faults
+
+against SIGNOFF FAIL with 24 passing in ``revb_eco_top``. Structure passes
+with the corrected allow lists, and equiv, frozen, rtl, bench, gatesim,
+routing, DRC, LVS and goals pass. The open items::
+
+    fail setup/func/SS: -0.28028 ns (at least 0), u_bank1/miss_line[6] to u_miss.g_entry[0].u_gate.u_icg_clone_1/ENA; 1952 of 18854 endpoints miss, by 125.3 ns in all
+    fail output_setup/func/SS: -0.092625 ns (at least 0), core_rst_n$_DFF_PN0_/QN to axi_rready; 9 of 758 endpoints miss, by 0.5481 ns in all
+    fail hold/func/FF: -0.025024 ns (at least 0), slot_store[2] to u_request.e1_store[2]$_DFF_P_/D; 83 of 18854 endpoints miss, by 0.3903 ns in all
+    fail slew/func/SS: 58 pins over; worst eco_revb_45007/C 0.4009 ns (at most 0.32), eco_revb_51637/C 0.3969 ns (at most 0.32)
+    fail port_skew/func/SS/clk: 0.089089 ns (at most 0.058825), cmd_set[0]$_SDFF_PN0_/CLK at 0.7439, mean 0.6548; 30 of 1751 port registers over
+    fail slew/func/TT: 60.073 ps (at most 60), u_miss.u_plru.hit_set_q[0]$_DFF_P_/CLK; 1 of 6763 pins over
+    fail drop/VDD: 2.31 % (at most 2), 16.2 mV at u_bank3 (403.056, 57.126)
+
+and the levels and record checks. The output setup on ``axi_rready`` is
+the reset register's slower clock-to-output above; the clock-pin slew at TT
+is 0.07 ps over its limit on one register, which rev A's run passes. Hold,
+port skew and IR drop are rev A's. The picture of the rev B top in
+``kowhai_lsu_revb_route.png`` is from ``revb_eco_top``; the sized patch
+moves none of the cells that it shows at that scale.

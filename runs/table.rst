@@ -652,6 +652,15 @@ timing model and are estimates.
      - 0
      - 0 router
      - 7,775 (73.9%)
+   * - ``revb_sizing``, top whole sign-off
+     - kowhai_lsu rev B
+     - GDS, whole sign-off (SIGNOFF OPEN, 25 passing, none failing)
+     - -280.3
+     - -125,300
+     - -25.0 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 7,657 (73.9%)
 
 The two scratch global routes started from the second pass's clock-tree
 database and were not drawn; each global route ended with no overflow
