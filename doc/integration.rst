@@ -769,12 +769,15 @@ and the die goal (run revb_sizing). Before the sizing step, the patched
 Rev B's top ECO runs on rev A's routed top of the fourth pass. It adds 217
 cells and removes 139 (0.36%), moves or resizes none and adds no register,
 its patch is proved against rev B's netlist, and it routes with no marker.
-Its whole sign-off run passes equiv, rtl, frozen, bench under rev B's rules,
-routing, DRC and LVS, and misses setup by 472.5 ps at SS in the patched
-pass-number logic, against rev A's 279.2 ps (run revb_eco_top). Its other
-misses at the ports are rev A's. The ECO stage now sizes the patch's own
-cells at the top as well, and the figures of the top rebuilt with that step
-belong in run revb_sizing, which so far records the bank alone.
+The ECO stage sizes the patch's own cells, and the rebuilt top's whole
+sign-off run is SIGNOFF OPEN with 25 checks passing and none failing,
+equiv, rtl, frozen, bench under rev B's rules, routing, DRC and LVS among
+them (run revb_sizing). Setup -280.3 ps at SS is rev A's miss tracker
+class; before the sizing step the patched pass-number logic missed by
+472.5 ps (run revb_eco_top). The patch ties four new cells to the core reset
+register's unbuffered output, which costs output setup on ``axi_rready``
+(-92.6 ps), and 58 of its pins stay over the slew limit. Its other misses at
+the ports are rev A's.
 
 Open misses
 -----------
@@ -895,39 +898,42 @@ says otherwise.
      - open
    * - ``kowhai_lsu_revb:slack``
      - rev B top setup and hold
-     - setup -472.5 ps at SS on 1,869 of 18,854 endpoints (-123.5 ns in
-       all), ``u_request.e1_store`` into the patched ``req_npass`` cone,
-       whose cells keep synthesis's sizes (rev A -279.2 ps). Output setup
-       -86.5 ps on ``freeze`` and hold -12.8, -11.9 and -23.4 ps at SS, TT
+     - setup -280.3 ps at SS on 1,952 of 18,854 endpoints (-125.3 ns in
+       all), rev A's class, a bank's ``miss_line`` into entry 0's gate. The
+       patch's four new loads on the core reset register's unbuffered
+       output slow the reset fan-out and set output setup -92.6 ps on
+       ``axi_rready`` (9 of 758). Hold -10.1, -12.9 and -25.0 ps at SS, TT
        and FF on slot inputs, as in rev A.
-     - revb_eco_top
+     - revb_sizing
      - open
    * - ``kowhai_lsu_revb:clocks``
      - rev B top port register skew
-     - port skew 89.0 ps at SS against 58.8 ps on 30 of 1,751 port
-       registers, rev A's tree unchanged by the ECO
-     - revb_eco_top
+     - port skew 89.1 ps at SS against 58.8 ps on 30 of 1,751 port
+       registers, rev A's tree unchanged by the ECO. Clock-pin slew 60.07 ps
+       at TT against 60 ps on one register, ``u_miss.u_plru.hit_set_q[0]``.
+     - revb_sizing
      - open
    * - ``kowhai_lsu_revb:electrical``
      - rev B top signal slew
-     - over 320 ps on 67 pins at SS, worst 423.6 ps at ``eco_revb_45846/C``
-       in the patched cone, and rev A's one pin at TT and FF
-     - revb_eco_top
+     - over 320 ps on 58 pins at SS, worst 400.9 ps at ``eco_revb_45007/C``
+       in the patched cone, which the size-only repair does not mend, and
+       rev A's one pin at TT and FF
+     - revb_sizing
      - open
    * - ``kowhai_lsu_revb:ir``
      - rev B top static IR drop
      - 2.31% on ``VDD`` against 2.0% at ``u_bank3``, as in rev A
-     - revb_eco_top
+     - revb_sizing
      - open
    * - ``kowhai_lsu_revb:levels``
      - rev B hierarchy check
      - open because the rev B bank's own whole run is OPEN
-     - revb_eco_top
+     - revb_sizing
      - open
    * - ``kowhai_lsu_revb:record``
      - rev B top sign-off record
      - no record row, since the rev B top is not a sign-off candidate
-     - revb_eco_top
+     - revb_sizing
      - open
    * - ``top_cells``
      - size of the top
@@ -1025,22 +1031,21 @@ says otherwise.
    * - ``revb_top_eco``
      - rev B at the top
      - routed on the fourth pass's top with no marker, 217 cells added and
-       139 removed of 60,800 (0.36%), no new register, patch proved. The
-       flow's extraction reads setup -472.5 ps at SS in the patched
-       ``req_npass`` cone, whose cells keep synthesis's sizes, since this
-       ECO was built without a sizing step for its own cells.
-     - revb_eco_top
+       139 removed of 60,800 (0.36%), no new register, patch proved. With
+       the sizing step the flow's extraction reads setup -280.3 ps at SS,
+       rev A's class, against -472.5 ps unsized. The patch's loads on the
+       core reset register's unbuffered output (clock-to-output 54.9 to
+       151.2 ps) and its nets' slew up to 400.9 ps remain.
+     - revb_sizing
      - open
    * - ``revb_signoff``
      - rev B sign-off
-     - both rev B levels have whole sign-off runs. The bank is SIGNOFF OPEN
-       with 26 checks passing and none failing, as again after the ECO's
-       sizing step (run revb_sizing). The top is SIGNOFF FAIL with
-       24 passing, its structure check failing on an allow list left from
-       the four-entry tracker, which is now corrected and passes alone. The
-       top's other misses are the ``kowhai_lsu_revb`` rows. No whole run of
-       the rev B top with the corrected configuration has been made.
-     - revb_eco_bank, revb_eco_top
+     - both rev B levels have whole sign-off runs with the sized patches,
+       both SIGNOFF OPEN with none failing: the bank with 26 checks passing
+       and rev A's misses only, the top with 25 passing, its misses the
+       ``kowhai_lsu_revb`` rows. ``make signoff`` has not built both
+       revisions from an empty build folder.
+     - revb_sizing
      - open
    * - ``handoff_views``
      - hand-off views

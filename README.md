@@ -73,17 +73,19 @@ chains, and 24 of 29 targets, missing the bank's utilization (48.1%), the
 flat port register arrivals (227 off the mean at SS) and the drop across the
 levels (3.07% on VDD against 3%).
 
-**Top, rev B** (`runs/revb_eco_top.rst`, commit 4b70e4f, picture
-`runs/kowhai_lsu_revb_route.png`). The ECO on the fourth-pass top
-adds 217 cells and removes 139 (0.36% against 1%, no new register, none
-moved or resized), with a patch proved against rev B's netlist, and routes
-with no marker (84 minutes on four threads). The flow's extraction reads
-setup -472.5 ps at SS in the patched pass-number cone, whose cells are not
-sized for their wires. Its whole sign-off run (3,393 s) passes 24 checks,
-equiv, rtl, frozen, bench under rev B's rules, routing, DRC and LVS among
-them, and fails slack (-472.5 ps), clocks, electrical and IR drop as rev A
-does, record, and structure on an allow list left from the four-entry
-tracker, which is now corrected and passes alone.
+**Top, rev B** (`runs/revb_sizing.rst`, commits 0b2c687 and 3c83199). The
+ECO on the fourth-pass top adds 217 cells and removes 139 (0.36% against
+1%, no new register, none of rev A's cells moved or resized), with a patch
+proved against rev B's netlist, sizes the patch's own cells and routes with
+no marker (46 minutes at eight threads). Its whole sign-off run is SIGNOFF
+OPEN with 25 checks passing and none failing (was SIGNOFF FAIL with 24 in
+`runs/revb_eco_top.rst`): setup -280.3 ps at SS is rev A's miss tracker
+class again (the unsized patch read -472.5 ps), and hold, port skew and IR
+drop are rev A's. Its own misses: the patch ties four new cells to the core
+reset register's unbuffered output, which slows the reset fan-out (output
+setup -92.6 ps on `axi_rready`), slew up to 400.9 ps on 58 of the patch's
+pins, which sizing alone does not mend, and clock-pin slew 0.07 ps over the
+limit at TT on one register.
 
 **Hand-off views.** `make handoff` builds and checks the ten files of each
 level and revision; each of the four targets has run (43 s to 413 s each),
@@ -96,8 +98,9 @@ clocks, goals, record; `runs/release_runs.rst`). The top's release runs were
 not made, since its whole runs already fail or stand open on checks that the
 release bars fail.
 
-**Not done.** `make signoff` has not yet run from an empty build folder in
-one invocation (each stage has been built from empty by the same make
+**Not done.** `make signoff` now builds and signs off both revisions of
+both levels in three steps with pinned thread counts, but it has not yet run
+from an empty build folder in one invocation (each stage has been built from empty by the same make
 targets, and `runs/make_signoff_first.rst` records one run on a current
 build folder), so the five-and-a-half-hour schedule and its timeline are
 open, as is release 1.0.
@@ -118,10 +121,11 @@ Closed:
 - routing to zero router markers at both levels;
 - the four-state reset check (`make xcheck`) and the project's flat timing,
   scan shift and target scripts, each shown failing on a bad input;
-- rev B's two changes as patches in `eco/revb/`, the bank's ECO through
-  routing and a whole sign-off run, and the ECO size check
+- rev B's two changes as patches in `eco/revb/`, both levels' ECOs through
+  routing with the patch's own cells sized, whole sign-off runs of both
+  (SIGNOFF OPEN, none failing), and the ECO size check
   (`eco/eco_compare.py`, shown failing on a bad input);
-- CI within its 20-minute aim (749 s on the last landed commit);
+- CI within its 20-minute aim (700 s on a clean clone of commit 5bbe2a5);
 - content-based rebuilds for rev A's and rev B's stages.
 
 Open (each a row in `signoff/pending`):
@@ -147,8 +151,8 @@ Open (each a row in `signoff/pending`):
   stages (the stamps follow content but carry the date of the last change),
   and a remade finish stage did not refresh `final.odb` in the same
   invocation;
-- rev B at the top: the sizing of its patched cells and a whole sign-off
-  run with the corrected allow lists;
+- rev B at the top: the patch's loads on the core reset register's
+  unbuffered output and its nets' slew, which the size-only repair leaves;
 - `make signoff` from an empty build folder within about five and a half
   hours, and release 1.0.
 
