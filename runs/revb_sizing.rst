@@ -194,6 +194,6 @@ routing, DRC, LVS and goals pass. The open items::
 and the levels and record checks. The output setup on ``axi_rready`` is
 the reset register's slower clock-to-output above; the clock-pin slew at TT
 is 0.07 ps over its limit on one register, which rev A's run passes. Hold,
-port skew and IR drop are rev A's. The picture of the rev B top in
-``kowhai_lsu_revb_route.png`` is from ``revb_eco_top``; the sized patch
-moves none of the cells that it shows at that scale.
+port skew and IR drop are rev A's. The routed rev B top with the sized patch,
+fill included, is drawn in ``kowhai_lsu_revb_sized_route.png`` (macros and
+blocks hatched, cells blue, signal pins red).

@@ -689,4 +689,6 @@ fifth-pass bank is drawn in ``lsu_bank_revb_route.png``. The global route of
 padded build in ``kowhai_lsu_grt_pad.png``; rev B on the sixth-pass bank is
 drawn in ``lsu_bank_revb_route_sixth.png``, and the routed top of
 ``top_route_fourth`` (before fill) in ``kowhai_lsu_route_fourth.png`` and
-its rev B ECO (fill included) in ``kowhai_lsu_revb_route.png``.
+its rev B ECO (fill included) in ``kowhai_lsu_revb_route.png``. The rev B top with the sized
+patch of ``revb_sizing`` is drawn in ``kowhai_lsu_revb_sized_route.png``
+(fill included).

@@ -73,7 +73,8 @@ chains, and 24 of 29 targets, missing the bank's utilization (48.1%), the
 flat port register arrivals (227 off the mean at SS) and the drop across the
 levels (3.07% on VDD against 3%).
 
-**Top, rev B** (`runs/revb_sizing.rst`, commits 0b2c687 and 3c83199). The
+**Top, rev B** (`runs/revb_sizing.rst`, commits 0b2c687 and 3c83199,
+picture `runs/kowhai_lsu_revb_sized_route.png`). The
 ECO on the fourth-pass top adds 217 cells and removes 139 (0.36% against
 1%, no new register, none of rev A's cells moved or resized), with a patch
 proved against rev B's netlist, sizes the patch's own cells and routes with
@@ -94,7 +95,7 @@ builds again from the sized ones.
 
 **Release bars.** `signoff run --release` on both bank revisions ends
 SIGNOFF FAIL on exactly the items that their whole runs list as open (slack,
-clocks, goals, record; `runs/release_runs.rst`). The top's release runs were
+clocks, goals, record; `runs/release_runs.rst`, commit 5bbe2a5). The top's release runs were
 not made, since its whole runs already fail or stand open on checks that the
 release bars fail.
 
@@ -145,7 +146,7 @@ Open (each a row in `signoff/pending`):
   `repair-bank`): on the fourth-pass top it took setup from -279.2 to
   -239.7 ps at SS, but routing every net again moved the clock tree's wires,
   and hold at FF fell from -22.4 to -34.7 ps and 167 pins broke the slew
-  limit (`runs/top_route_repair.rst`); on the first freeze it made the
+  limit (`runs/top_route_repair.rst`, commit 56f918e); on the first freeze it made the
   bank's setup worse;
 - make weaknesses: a stage script changed and changed back rebuilds its
   stages (the stamps follow content but carry the date of the last change),
