@@ -67,9 +67,10 @@ set ring_request [get_cells {reg_req* reg_write* reg_addr* reg_wdata*}]
 set_max_delay 1176.5 -ignore_clock_latency -from $ring_request -to [get_clocks clk]
 set_false_path -hold -from $ring_request -to [get_clocks clk]
 
-# Core to ring crossings
-# The acknowledge and the core reset state pass two-flop synchronizers. The
-# read data and error are held from the acknowledge until the request falls.
-set core_response [get_cells {reg_ack* reg_rdata* reg_error* core_rst_n*}]
+# Core to ring crossing
+# The acknowledge passes a two-flop synchronizer. The read data and error
+# change only at the edge that raises the acknowledge, and the handshake
+# takes no core reset, so they are held until the request falls.
+set core_response [get_cells {reg_ack* reg_rdata* reg_error*}]
 set_max_delay 1176.5 -ignore_clock_latency -from $core_response -to [get_clocks ring_clk]
 set_false_path -hold -from $core_response -to [get_clocks ring_clk]

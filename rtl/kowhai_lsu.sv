@@ -61,6 +61,7 @@ module kowhai_lsu (
 
     logic         core_rst_n;
     logic         ring_rst_sync_n;
+    logic         ring_rst_core_n;
     logic         advance;
     logic         read_address_valid;
     logic         read_ready;
@@ -141,6 +142,12 @@ module kowhai_lsu (
         .clk       (ring_clk),
         .raw_rst_n (ring_rst_n),
         .rst_n     (ring_rst_sync_n)
+    );
+
+    lsu_reset_sync u_ring_core_reset_sync (
+        .clk       (clk),
+        .raw_rst_n (ring_rst_n),
+        .rst_n     (ring_rst_core_n)
     );
 
     // Combine the registered freeze flags
@@ -480,7 +487,6 @@ module kowhai_lsu (
     lsu_ring_node u_ring_node (
         .ring_clk       (ring_clk),
         .ring_rst_n     (ring_rst_sync_n),
-        .core_rst_n     (core_rst_n),
         .ring_in_valid  (ring_in_valid),
         .ring_in_data   (ring_in_data),
         .ring_out_valid (ring_out_valid),
@@ -497,6 +503,7 @@ module kowhai_lsu (
     lsu_ring_regs u_ring_regs (
         .clk            (clk),
         .rst_n          (core_rst_n),
+        .ring_rst_n     (ring_rst_core_n),
         .reg_req        (reg_req),
         .reg_write      (reg_write),
         .reg_addr       (reg_addr),

@@ -3,6 +3,7 @@
 module lsu_ring_regs (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        ring_rst_n,
     input  logic        reg_req,
     input  logic        reg_write,
     input  logic [7:0]  reg_addr,
@@ -46,9 +47,12 @@ module lsu_ring_regs (
     logic [COUNTERS-1:0][31:0]        count;
 
     // Synchronize the request
+    // The handshake takes only the ring reset. A request held across a core
+    // reset is then taken once, and answered with the error bit if the core
+    // domain is in reset at that edge.
     lsu_sync2 u_req_sync (
         .clk   (clk),
-        .rst_n (rst_n),
+        .rst_n (ring_rst_n),
         .d     (reg_req),
         .q     (req_seen)
     );
@@ -64,7 +68,7 @@ module lsu_ring_regs (
 
     // Acknowledge until the request falls
     always_ff @(posedge clk) begin
-        if (!rst_n)
+        if (!ring_rst_n)
             reg_ack <= 1'b0;
         else
             reg_ack <= req_seen;
@@ -124,10 +128,13 @@ module lsu_ring_regs (
         endcase
     end
 
+    // Answer the access
+    // The result changes only here, and the acknowledge stays high until the
+    // request falls, so the ring node reads a steady value.
     always_ff @(posedge clk) begin
         if (access) begin
-            reg_rdata <= read_value;
-            reg_error <= !known;
+            reg_rdata <= rst_n ? read_value : 32'd0;
+            reg_error <= !rst_n || !known;
         end
     end
 

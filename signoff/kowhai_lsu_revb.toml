@@ -122,8 +122,8 @@ reason = "the reset synchronizers have no scan flop, so shifting leaves their st
 # Ring handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["reg_req", "reg_ack", "core_rst_n"]
-reason = "request and acknowledge of the ring handshake, and the core reset state that the ring node reads"
+from = ["reg_req", "reg_ack"]
+reason = "request and acknowledge of the ring handshake"
 
 [[crossing]]
 scheme = "qualified"
@@ -133,7 +133,7 @@ reason = "access fields held by the ring node while the synchronized request is 
 [[crossing]]
 scheme = "qualified"
 from = ["reg_rdata", "reg_error"]
-reason = "read data and error held by the core side while the synchronized acknowledge is high"
+reason = "read data and error written only at the edge that raises the acknowledge, which stays high until the request falls, in core reset too"
 
 # Power in the sustained workload
 [power]

@@ -3,7 +3,6 @@
 module lsu_ring_node (
     input  logic        ring_clk,
     input  logic        ring_rst_n,
-    input  logic        core_rst_n,
     input  logic        ring_in_valid,
     input  logic [15:0] ring_in_data,
     output logic        ring_out_valid,
@@ -31,7 +30,6 @@ module lsu_ring_node (
     } state_t;
 
     state_t      state;
-    logic        core_ready;
     logic        framed;
     logic        ack_seen;
     logic        in_valid;
@@ -41,7 +39,6 @@ module lsu_ring_node (
     logic        header_take;
     logic        flit_pass;
     logic        header_arrives;
-    logic        abandon;
     logic        gap;
     logic        response_error;
     logic        delay_valid;
@@ -49,14 +46,7 @@ module lsu_ring_node (
     logic        out_valid_next;
     logic [15:0] out_data_next;
 
-    // Synchronize reset and acknowledge
-    lsu_sync2 u_core_sync (
-        .clk   (ring_clk),
-        .rst_n (ring_rst_n),
-        .d     (core_rst_n),
-        .q     (core_ready)
-    );
-
+    // Synchronize the acknowledge
     lsu_sync2 u_ack_sync (
         .clk   (ring_clk),
         .rst_n (ring_rst_n),
@@ -108,12 +98,11 @@ module lsu_ring_node (
     // starts in it goes through the delay register and leaves one cycle late.
     assign gap = !delay_valid && !flit_pass && !ring_in_valid;
 
-    // Abandon the access in core reset
-    assign abandon = (state == HOLD || state == REQUEST) && !core_ready;
-
     // Step the access
-    // Both synchronizers read low for two cycles after a ring reset. A
-    // request frame takes three cycles to arrive, so HOLD sees true levels.
+    // The core side answers every access, in core reset too, so the node
+    // waits for the acknowledge alone. The acknowledge synchronizer reads low
+    // for two cycles after a ring reset, and a request frame takes three
+    // cycles to arrive, so HOLD sees the true level.
     always_ff @(posedge ring_clk) begin
         if (!ring_rst_n) begin
             state   <= IDLE;
@@ -134,14 +123,12 @@ module lsu_ring_node (
                     else
                         state <= IDLE;
                 HOLD:
-                    if (abandon) begin
-                        state <= WAIT_GAP;
-                    end else if (!ack_seen) begin
+                    if (!ack_seen) begin
                         reg_req <= 1'b1;
                         state   <= REQUEST;
                     end
                 REQUEST:
-                    if (abandon || ack_seen) begin
+                    if (ack_seen) begin
                         reg_req <= 1'b0;
                         state   <= WAIT_GAP;
                     end
@@ -171,11 +158,7 @@ module lsu_ring_node (
         if (state == TAKE_LOW)
             reg_wdata[15:0] <= in_data;
 
-        if (abandon) begin
-            response_error <= 1'b1;
-            if (!reg_write)
-                reg_wdata <= 32'd0;
-        end else if (state == REQUEST && ack_seen) begin
+        if (state == REQUEST && ack_seen) begin
             response_error <= reg_error;
             if (!reg_write)
                 reg_wdata <= reg_rdata;
