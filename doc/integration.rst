@@ -633,7 +633,8 @@ ready outputs are low from the assertion itself, before any edge of ``clk``.
 You must reset the L2's side of the AXI port with ``rst_n`` and end all
 transfers in flight there, because the block keeps no record of what it issued
 and reuses its IDs after the reset. The ring keeps working, and a ring access
-to the block during the core reset gets an error response.
+that the core domain takes in reset, up to the second rising edge of
+``clk`` after the release, gets an error response and touches no register.
 
 The core domain takes a legal ``rst_n`` pulse at two or more rising edges, and
 each bank, which registers the reset, at as many edges one cycle later,
@@ -642,9 +643,10 @@ supported. It reaches only the synchronizer's asynchronous reset and can
 leave the core unreset, fully reset, or reset at a single edge, after which
 set 0 can take another set's tags.
 
-A reset of ``ring_rst_n`` clears the ring node and abandons a register access
-in flight. A write that has reached the core domain still takes place, and
-no response is sent for it. The cache keeps running. The ring port samples its
+A reset of ``ring_rst_n`` clears the ring node and its handshake, abandons a
+register access in flight and leaves the registers as they are. A write that
+the core domain has already taken still takes place, and no response is
+sent for it. The cache keeps running. The ring port samples its
 first flit at the third rising edge of ``ring_clk`` after the release and
 drops flits until it first sees ``ring_in_valid`` low.
 

@@ -150,8 +150,8 @@ Freeze
 
 ``freeze`` is a registered decision. It is high:
 
-* while ``rst_n`` is asserted, and for the tag sweep of 256 cycles after its
-  release;
+* while ``rst_n`` is asserted, and until the 258th rising edge of ``clk``
+  after it rises (the tag sweep of 256 cycles);
 * for extra passes, when the accesses of one bundle need more than one read
   in a bank (see below);
 * for forced store-buffer drains;
@@ -212,7 +212,16 @@ The cache has 256 sets of four ways. Set is ``addr[13:6]`` and tag is
 
 A miss freezes the block, and one miss service then installs the missing
 lines of the bundle in the SRAM stage together, so that one L2 latency covers
-them. The service takes first the lines of the waiting passes, which are the
+them. A side pass is a pass that a bank finishes in a frozen cycle, which is
+every pass of the bundle in that bank but the last. The last pass is
+finished only when the block advances, so a service finds it with the probe.
+A pass waits when it has missed and the service has not yet taken its line,
+and the first frozen cycle of the service is the first cycle in which a bank
+holds a waiting miss. For example, with two store misses in bank 1 and a load
+miss in bank 3, bank 3's only pass is found by the probe, its line is read
+with ``ARID`` 2, and ``F`` is 13.
+
+The service takes first the lines of the waiting passes, which are the
 passes that missed at E5 or as side passes, including a side pass that a bank
 finishes in the first frozen cycle of the service (at most one a bank). It
 then takes the line of every pass of the bundle in the SRAM stage that no bank
@@ -256,17 +265,18 @@ AXI behaviour
 
 * Reads: ``ARLEN`` 3, ``ARSIZE`` 4, ``ARBURST`` INCR, a line-aligned
   ``ARADDR``, ``ARID`` the miss tracker entry (0 to 7). At most eight reads
-  are outstanding, all of one miss service, each with its own ``ARID``. ``axi_rready`` is high whenever ``rst_n`` is released.
-  The block needs a read data interleaving depth of one: a burst's four beats
-  arrive in order and are not interleaved with another burst's, while bursts
-  may return in any order. Beat ``k`` is granule ``k`` of the line.
+  are outstanding, all of one miss service, each with its own ``ARID``.
+  ``axi_rready`` is high from the third rising edge of ``clk`` after ``rst_n``
+  rises. The block needs a read data interleaving depth of one: a burst's four
+  beats arrive in order and are not interleaved with another burst's, while
+  bursts may return in any order. Beat ``k`` is granule ``k`` of the line.
 * Writes: ``AWLEN`` 3, ``AWSIZE`` 4, ``AWBURST`` INCR, ``AWID`` 8 plus the
   copyback entry (8 to 15), four beats with ``WSTRB`` from the byte dirty bits
   and ``WLAST`` on the fourth. The write address may come before, with or after
   its data. At most eight writes are outstanding.
 * ``RRESP`` and ``BRESP`` are not acted on.
-* While ``rst_n`` is asserted every valid and ready output is low, from the
-  assertion on and before any edge of ``clk``.
+* While ``rst_n`` is asserted every AXI valid and ready output is low, from
+  the assertion on and before any edge of ``clk``.
 
 Resets
 ------
@@ -275,10 +285,14 @@ Resets
 synchronously inside the block, each in its own clock domain.
 
 A reset of ``rst_n`` alone clears the pipeline, the store buffers, the miss
-tracker, the LRU state and the copyback buffer, drops any load result, and
-sweeps the tags, with ``freeze`` high from the assertion to the end of the
-sweep. The ring keeps working, and a ring access to the node while the core
-domain is in reset gets an error response.
+tracker, the LRU state and the copyback buffer, drops any load result,
+returns the registers to the values in the reset column, and sweeps the
+tags, with ``freeze`` high from the assertion to the end of the sweep.
+``load_valid`` is low from the first rising edge of ``clk`` in reset.
+``freeze`` is high from the assertion, so the core takes no result in
+between. The ring keeps working, and a ring access to the node while the core
+domain is in reset gets an error response (see "Register ring"). The tag
+sweep is not part of the reset, so a ring access during the sweep is served.
 
 The L2's side of the AXI port must be reset with ``rst_n``, as AXI requires
 of the two ends of a link. The block keeps no record of the reads and writes
@@ -290,9 +304,11 @@ with the beats of a later write. Without that, a read of the old line can be
 installed under a new line's tag, and a late write response can free a new
 copyback entry.
 
-A reset of ``ring_rst_n`` alone clears the ring node and abandons a register
-access in flight. A write that has reached the core domain still takes place,
-and no response is sent for it. The cache keeps running.
+A reset of ``ring_rst_n`` alone clears the ring node and its handshake with
+the registers, abandons a register access in flight and leaves the
+registers as they are. A write that the core domain has already taken still
+takes place, and no response is sent for it. ``ring_out_valid`` is low from
+the first rising edge of ``ring_clk`` in reset. The cache keeps running.
 
 Hold ``rst_n`` low at one rising edge of ``clk`` at least, which is one
 cycle. The core domain then takes the reset at two or more rising edges,
@@ -348,19 +364,28 @@ flits on consecutive cycles with ``ring_in_valid`` high.
      - [15:0]
      - data [15:0]
 
-A frame whose response bit is set, or whose node address is not 1, is passed on
-unchanged two cycles later. A frame that arrives while a response is leaving
-is passed on three cycles later instead, and the node returns to two cycles
-at the next idle input cycle. A request to node 1 is taken off the ring, and
-the node sends a response frame once the access is done: the same header with
-the response bit set, and the data read (for a read) or written (for a
-write). The error bit is set, and no register is touched, when the core
-domain is in reset or the register address is not in the table below. Passed
-frames have priority at the output, and a response waits for a gap of three
-cycles. The ring master must not send a request to node 1 while one is
-outstanding. A second request that arrives while one is served is taken off
-the ring and dropped. An error response to a read carries zero data, and one
-to a write carries the written data.
+A frame whose response bit is set, or whose node address is not 1, is passed
+on unchanged two cycles later. A frame whose first flit arrives in the cycle
+in which a response's first flit leaves is passed on three cycles later
+instead, and the node returns to two cycles at the next idle input cycle. A
+request to node 1 is taken off the ring, and the node sends a response frame
+once the access is done: the same header with the response bit set, and the
+data read (for a read) or written (for a write). The error bit is set, and no
+register is touched, when the core domain is in reset or the register address
+is not in the table below. The core domain makes that decision at the ``clk``
+edge at which it takes the access, so the response always tells whether the
+access was done, and an access is done at most once. The core domain takes an
+access at the third or fourth rising edge of ``clk`` after the second rising
+edge of ``ring_clk`` that follows the one sampling the request's last flit. It
+leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises. An
+access that it takes at or before that edge is answered with the error bit,
+and one that it takes later is done. A request whose last flit is sampled
+after ``rst_n`` rises is therefore always served. Passed frames have priority
+at the output, and a response waits for a gap of three cycles. The ring master
+must not send a request to node 1 while one is outstanding. A second request
+that arrives while one is served is taken off the ring and dropped. An error
+response to a read carries zero data, and one to a write carries the written
+data.
 
 The registers sit in the ``clk`` domain and are reached over a request and
 acknowledge handshake with two-flop synchronizers each way. All are 32 bits.
@@ -424,6 +449,7 @@ acknowledge handshake with two-flop synchronizers each way. All are 32 bits.
      - 0
      - line writes issued on AXI
 
+Bits that the table does not name read 0, and writes to them are ignored.
 Counters wrap at 2^32 and count while ``COUNT_CTRL`` bit 0 is set. Writes to
 read-only registers are ignored without an error.
 
@@ -459,13 +485,18 @@ The model holds when the L2 streams each burst's beats back to back, when
 lines that the event fetches or allocates (``STORE_BUFFER_DEPTH + 8`` for the
 four lines of a bundle without conflicts), when no copyback waits for room,
 when no line of the event is still in the copyback buffer (its read waits for
-the write response), and when no line that is present but not fetched
-arrives straight after another line of the same way, whether or not that
-line was fetched (it is installed from the refill buffer, about five cycles
-later). A miss event that reads no line
-(write-allocate only) costs ``7 + max(occupancy, 7) + 2 x (n - 1) + v``
-cycles, with the occupancy the largest store-buffer occupancy at its start and
-``v`` the number of its lines that evict a valid line. Each further line adds
-two cycles, because every ``TAGWRITE`` in the banks' queue takes a read and a
+the write response), and when no line that is present but not fetched arrives
+straight after another line of the same way, whether or not that line was
+fetched (it is installed from the refill buffer, about five cycles later).
+
+A miss event that reads no line (write-allocate only) costs
+``7 + max(occupancy, 7) + 2 x (n - 1) + v + t`` cycles, with the
+occupancy the largest store-buffer occupancy at its start, ``v`` the number of
+its lines that evict a valid line and ``t`` at most the number of evicting
+lines whose victim way shares a tag macro (ways 0 and 1, or ways 2 and 3) with
+the way of one of the three lines before it. Each further line adds two
+cycles, because every ``TAGWRITE`` in the banks' queue takes a read and a
 write of the tag row, and the replays after ``DONE`` wait until the queue is
-empty. The workload does not use such an event.
+empty. A ``VICTIM`` read of the macro that holds the way of the queue's oldest
+``TAGWRITE`` stalls that write, which then reads its row again. The workload
+does not use such an event.

@@ -230,7 +230,9 @@ extra passes per bank, forced drains from the store-buffer occupancy with a
 drain in every cycle whose edge does not read the data macros, and miss
 events of ``F + L + 4 x lines`` cycles (``F`` of 5, 9 or 13), or
 ``7 + max(occupancy, 7) + 2 x (n - 1) + v`` for a write-allocate only event,
-as the interface's "Throughput cost model" gives them. Tags keep the fetched bit, the
+as the interface's "Throughput cost model" gives them, with ``t`` taken as
+0. Where victims share a tag macro, the block can therefore take up to ``t``
+frozen cycles more than the model. Tags keep the fetched bit, the
 bytes written since the install and the tree pseudo-LRU state. Hits in one
 cycle update the pseudo-LRU state in bank order.
 

@@ -554,8 +554,10 @@ ready outputs are gated with the synchronizer's output, so that they fall or
 rise at the assertion itself and no transfer is offered or taken before that
 edge. The ring node reaches
 its registers over a four-phase request and acknowledge handshake, each
-direction through a two-flop synchronizer. The ring side also synchronizes
-the core reset state to answer with an error while the core is in reset.
+direction through a two-flop synchronizer. The handshake's core side takes
+only the ring reset, through a third synchronizer on ``clk``, so it keeps
+working in core reset. It answers an access that it takes in core reset with
+the error bit, and the node waits for that answer alone.
 
 Each bank registers its ``rst_n`` at the pin before use, in 13 copies kept
 apart in synthesis: one each for the control, the pass registers, the store
