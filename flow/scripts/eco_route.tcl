@@ -180,6 +180,57 @@ foreach inst $added {
     $inst setPlacementStatus PLACED
 }
 
+# Take a register's output from its nearest buffered copy
+# With sizing alone, a new load on a register's own net adds its wire to the
+# register's output, which on rev B's top slowed the core reset fan-out from
+# 54.9 to 151.2 ps. Rev A's buffers of that net carry the same value, so each
+# new input moves to the net whose driver is nearest, following plain
+# buffers only, so that no hold delay is bypassed.
+if {[env_or_empty ECO_SIZE_ONLY] eq "1"} {
+    set moved 0
+    foreach inst $added {
+        lassign [$inst getLocation] cell_x cell_y
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isSequential]} {
+                continue
+            }
+            set best $net
+            set best_distance inf
+            set open [list $net]
+            while {[llength $open] > 0} {
+                set open [lassign $open current]
+                set source [[$current getFirstOutput] getInst]
+                lassign [$source getLocation] x y
+                set distance [expr {abs($x - $cell_x) + abs($y - $cell_y)}]
+                if {$distance < $best_distance} {
+                    set best $current
+                    set best_distance $distance
+                }
+                foreach load [$current getITerms] {
+                    set master [[$load getInst] getMaster]
+                    if {[$load isInputSignal] && [string match BUF* [$master getName]]
+                            && ![dict exists $is_added [[$load getInst] getName]]} {
+                        lappend open [[[$load getInst] findITerm Y] getNet]
+                    }
+                }
+            }
+            if {$best ne $net} {
+                lappend touched [$net getName] [$best getName]
+                $iterm disconnect
+                $iterm connect $best
+                puts "Moved [$inst getName]/[[$iterm getMTerm] getName] from [$net getName] to [$best getName]"
+                incr moved
+            }
+        }
+    }
+    puts "Moved $moved new inputs to buffered copies of register outputs"
+}
+
 # Size the patch's cells and buffer its nets
 # The patch's cells come with synthesis's sizes, which on rev B's top left
 # x1 cells driving their placed wires 472.5 ps short of setup. Rev A's
