@@ -2904,6 +2904,154 @@ module kowhai_lsu_tb;
     read_back(0, 2, 0, 8);
   endtask
 
+  // Core reset during a register access
+  int          cut_error_answers = 0;
+  int          cut_clean_answers = 0;
+  int          cut_checked = 0;
+  int          cut_mismatches = 0;
+
+  // Wait for the ring_clk edge at which the node samples the last flit of a request.
+  // Flits are looked at on the falling edge, where the master's drive has settled.
+  task automatic wait_last_flit(input logic [15:0] header);
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge ring_clk);
+      waited++;
+    end while (!(ring_in_valid && ring_in_data == header) && waited < 40);
+    if (waited >= 40)
+      fail($sformatf("request %h never sent", header));
+    repeat (3)
+      @(posedge ring_clk);
+  endtask
+
+  // Measure the time from the last request flit to the first answer flit
+  task automatic measure_answer(input logic [7:0] address, input logic [31:0] data, output int quarters);
+    logic [31:0] result;
+    logic error;
+    logic answered;
+    realtime start;
+    realtime span;
+    fork
+      u_ring.access(1'b1, address, data, result, error, answered);
+      begin
+        wait_last_flit({3'b001, 5'd1, address});
+        start = $realtime;
+        do
+          @(negedge ring_clk);
+        while (!(ring_out_valid && ring_out_data[15]) && $realtime - start < 1000.0);
+        span = $realtime - 5.0 - start;
+      end
+    join
+    quarters = int'(span / 2.5);
+    if (!answered || error || quarters >= 400)
+      fail($sformatf("write of register %h without a reset: answered %0d, error bit %0d, first flit after %0.1f ns",
+                     address, answered, error, span));
+  endtask
+
+  // Pick the reset lengths for one step: one to four edges always, and four more that
+  // rotate over 5 to 32 edges from step to step
+  function automatic int cut_hold(input int step, input int index);
+    if (index < 4)
+      return index + 1;
+    return 5 + (4 * step + index - 4) % 28;
+  endfunction
+
+  // Write one register with rst_n pulled low at each quarter ring cycle from the last request
+  // flit to the answer. The reset itself puts the register back to its reset value, so an
+  // error answer must leave that value.
+  task automatic ring_core_reset_register(input string name, input logic [7:0] address, input logic [31:0] reset_value,
+                                          input logic [31:0] mask, input logic [31:0] base);
+    logic [31:0] value;
+    logic [31:0] result;
+    logic [31:0] readback;
+    logic error;
+    logic answered;
+    logic read_error;
+    logic read_answered;
+    int quarters;
+    int hold;
+    int error_answers;
+    int clean_answers;
+    int mismatches;
+
+    // Find the span
+    measure_answer(address, base, quarters);
+    error_answers = 0;
+    clean_answers = 0;
+    mismatches = 0;
+
+    for (int step = 0; step <= quarters; step++)
+      for (int index = 0; index < 8; index++) begin
+        hold = cut_hold(step, index);
+        value = base == 0 ? 32'd0 : base | {16'd0, 8'(hold), 8'(step)};
+
+        // Write with a reset pulse placed after the last flit
+        fork
+          u_ring.access(1'b1, address, value, result, error, answered);
+          begin
+            wait_last_flit({3'b001, 5'd1, address});
+            #(2.5 * step);
+            rst_n = 1'b0;
+            queue.delete();
+            presented = 0;
+            repeat (hold)
+              @(posedge clk);
+            #(period_ns / 4.0);
+            rst_n = 1'b1;
+          end
+        join
+        if (!answered)
+          continue;
+        if (result != value)
+          fail($sformatf("%s write of %h cut by rst_n answered with data %h", name, value, result));
+        if (!error) begin
+          clean_answers++;
+          continue;
+        end
+        error_answers++;
+
+        // Read back after the core domain leaves reset
+        repeat (2)
+          @(posedge ring_clk);
+        u_ring.access(1'b0, address, 32'd0, readback, read_error, read_answered);
+        cut_checked++;
+        if (read_answered && !read_error && (readback & mask) == (reset_value & mask))
+          continue;
+        mismatches++;
+        if (mismatches <= 3)
+          fail($sformatf("%s write of %h, rst_n low at %0.1f ns after the last flit for %0d clk edges of %0.4f ns: answered with the error bit, then read %h (error bit %0d), expected %h",
+                         name, value, 2.5 * step, hold, period_ns, readback, read_error, reset_value));
+      end
+
+    cut_error_answers += error_answers;
+    cut_clean_answers += clean_answers;
+    cut_mismatches += mismatches;
+    $display("ring_core_reset: clk %0.4f ns, %s, answer %0.1f ns after the last flit, %0d writes answered with the error bit and read back, %0d without, %0d read-backs wrong",
+             period_ns, name, 2.5 * quarters, error_answers, clean_answers, mismatches);
+  endtask
+
+  task automatic test_ring_core_reset();
+    real nominal;
+    $display("ring_core_reset: SCRATCH and COUNT_CTRL writes cut by rst_n low for 1 to 32 clk edges");
+    nominal = period_ns;
+
+    // Sweep at the nominal clocks and at a slower clk
+    for (int ratio = 0; ratio < 2; ratio++) begin
+      period_ns = ratio == 0 ? nominal : 3.1;
+      wait_cycles(4);
+      ring_core_reset_register("SCRATCH", 8'h01, 32'h0000_0000, 32'hFFFF_FFFF, 32'hC0DE_0000);
+      ring_core_reset_register("COUNT_CTRL", 8'h02, 32'h0000_0001, 32'h0000_0001, 32'h0000_0000);
+    end
+    period_ns = nominal;
+    wait_cycles(4);
+
+    if (cut_mismatches > 0)
+      fail($sformatf("%0d error answers in all were followed by a wrong read-back", cut_mismatches));
+    $display("ring_core_reset: %0d writes answered with the error bit, %0d without, %0d read back, %0d read-backs wrong",
+             cut_error_answers, cut_clean_answers, cut_checked, cut_mismatches);
+  endtask
+
   // Register ring
   longint counter_base [6];
   longint counter_value [6];
@@ -3081,6 +3229,7 @@ module kowhai_lsu_tb;
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
       "ring": test_ring();
+      "ring_core_reset": test_ring_core_reset();
       "service": test_service();
       "revb": test_revb();
       default: fail($sformatf("unknown test %s", name));
@@ -3122,7 +3271,7 @@ module kowhai_lsu_tb;
       end
     cycle_limit = 0;
     foreach (tests[i])
-      cycle_limit += (tests[i] == "random" || tests[i] == "miss") ? 120000 : 60000;
+      cycle_limit += (tests[i] == "random" || tests[i] == "miss") ? 120000 : tests[i] == "ring_core_reset" ? 150000 : 60000;
 
     foreach (tests[i]) begin
       if (i > 0)
