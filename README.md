@@ -30,9 +30,13 @@ install. The plan as it stood then was reviewed once more from the
 requirements and the plan alone (DR-32 to DR-43 in the review table, commit
 26d48f6): eight findings were text, now corrected in the plan, two need no
 change, and two stay open with their figures (DR-33, the miss tracker's
-report merge into its entries, and DR-43, the store buffer depth). All
-twelve bench runs pass at both levels, with coverage (bank 100% of lines and
-branches, top 99.7% and 98.8%) and mutants (30 of 30 and 16 of 20 in control
+report merge into its entries, and DR-43, the store buffer depth). After the
+freeze, the register ring's handshake was repaired at commit 22ae9f2: its
+core side takes only the ring reset and answers an access that it takes in
+core reset with the error bit, so that answer and access agree across a core
+reset (`runs/ring_handshake.rst`). The bank's RTL did not change. All twelve
+bench runs pass at both levels, with coverage (bank 100% of lines and
+branches, top 99.7% and 99.0%) and mutants (30 of 30 and 16 of 20 in control
 at both levels; survivors top 90, 91, 102, 106 and bank 95, 96, 100, 108,
 `runs/mutants.rst`).
 
