@@ -124,14 +124,14 @@ test-flow:
 # level is an ECO on rev A's routed database of that level, and rev B's top
 # reads rev B's bank. Each level's whole run reads the finished run of its
 # banks (its levels check), so a top's run starts once its bank's has ended.
-# Stages run in four steps, each with a pinned thread count: the bank's
-# whole run (four threads) beside the top's route (twelve) and rev B's bank
-# (four); then the top's whole run (eleven); then rev B's top (eight) beside
-# the own checks; then rev B's top run (eleven). Rev B's top routes in about
-# 30 GB, so it does not run beside a top's whole run, which the kernel ended
-# once for lack of memory. Each run writes build/signoff/NAME, and the own
-# checks read rev A's. A failing step does not stop the next one, and the
-# target fails if any did.
+# The bank's whole run (four threads) runs beside the top's route (twelve)
+# and rev B's bank (four). The top's whole run (eleven), rev B's top (eight),
+# the own checks and rev B's top run (eleven) then run one after another.
+# Rev B's top routes in about 31 GB, and the kernel ended that route for lack
+# of memory twice, once beside the top's whole run and once beside the own
+# checks. Each run writes build/signoff/NAME, and the own checks read rev
+# A's. A failing step does not stop the next one, and the target fails if
+# any did.
 SIGNOFF_TOP := signoff run -j 11
 
 .PHONY: signoff-top signoff-revb-bank signoff-revb-top
@@ -141,7 +141,8 @@ signoff:
 	status=0; \
 	$(MAKE) -j 3 -k signoff-bank route-top signoff-revb-bank || status=1; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -j 2 -k revb-top own-checks || status=1; \
+	$(MAKE) revb-top || status=1; \
+	$(MAKE) own-checks || status=1; \
 	$(MAKE) signoff-revb-top || status=1; \
 	exit $$status
 

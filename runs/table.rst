@@ -661,7 +661,34 @@ timing model and are estimates.
      - 0
      - 0 router, 0 deck
      - 7,657 (73.9%)
-
+   * - ``ring_handshake``, bank rebuilt on a new machine, whole sign-off
+     - lsu_bank
+     - GDS, whole sign-off (SIGNOFF OPEN, 25 passing, none failing)
+     - -68.4
+     - not reported
+     - -0.8 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 4,950 (48.1%)
+   * - ``ring_handshake``, rev B bank rebuilt, whole sign-off
+     - lsu_bank rev B
+     - GDS, whole sign-off (SIGNOFF OPEN, 26 passing, none failing)
+     - -68.4
+     - not reported
+     - -0.9 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 4,950 (48.1%)
+   * - ``ring_handshake``, top with the repaired handshake, flow's extraction
+     - kowhai_lsu
+     - GDS (detailed route to zero markers, 63 minutes at twelve threads)
+     - -289.3
+     - -103,296
+     - -29.2 (FF)
+     - 0
+     - 0 router
+     - 7,739 (73.9%)
+%TOPROW%
 The two scratch global routes started from the second pass's clock-tree
 database and were not drawn; each global route ended with no overflow
 (27.8% of the derated tracks), and their hold is the functional report's
@@ -691,4 +718,5 @@ drawn in ``lsu_bank_revb_route_sixth.png``, and the routed top of
 ``top_route_fourth`` (before fill) in ``kowhai_lsu_route_fourth.png`` and
 its rev B ECO (fill included) in ``kowhai_lsu_revb_route.png``. The rev B top with the sized
 patch of ``revb_sizing`` is drawn in ``kowhai_lsu_revb_sized_route.png``
-(fill included).
+(fill included), and the routed top of ``ring_handshake`` (before fill) in
+``kowhai_lsu_route_ring.png``.

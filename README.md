@@ -11,7 +11,7 @@ slot and return crossbars, the freeze logic, an eight-entry miss tracker with
 pseudo-LRU, refill and copyback line buffers, an AXI4 master to the L2 and a
 register ring on its own clock.
 
-![kowhai_lsu routed, fourth pass, before fill](runs/kowhai_lsu_route_fourth.png)
+![kowhai_lsu routed with the repaired ring handshake, before fill](runs/kowhai_lsu_route_ring.png)
 
 The documents are in `doc/`: the plan (`plan.rst`), the interface
 (`interface.rst`), the port budgets (`budgets.rst`), the protocol models
@@ -58,8 +58,23 @@ and none failing, and its misses are rev A's: setup -61.8 ps at SS on
 skew 79.6 ps and the die goal. The patched `frz_in` cone (-150.4 ps before
 the sizing step, `runs/revb_eco_bank.rst`) is off the failing list.
 
-**Top, rev A** (`runs/top_route_fourth.rst`, commits 64f763d and a89ec1f, picture
-`runs/kowhai_lsu_route_fourth.png`). The top is routed in detail to zero
+**Top, rev A, with the repaired handshake** (`runs/ring_handshake.rst`,
+picture `runs/kowhai_lsu_route_ring.png`). The RTL change reaches the top
+by a new run of the whole chain from synthesis, on the same scripts, since
+the routed databases of the earlier pass were not at hand on this machine.
+It routes with no marker (63 minutes at twelve threads), and its whole
+sign-off run is SIGNOFF OPEN with 24 checks passing and none failing, the
+same items as the fourth pass: setup -289.3 ps at SS on the miss tracker's
+class (DR-33) and -7.0 ps at TT on two slot inputs, output setup -80.2 ps on
+`freeze`, hold -29.2 ps at FF on 21 endpoints, port skew 68.8 ps against
+58.8 ps, clock-pin slew 128.7 ps at TT on 7 ring counter registers of one
+leaf net, slew over 320 ps on 35 pins, static IR drop 2.31%, and the levels
+and record checks. The own checks have not yet run on it. The bank's RTL
+did not change, and the bank rebuilt on this machine gives its earlier
+figures (SIGNOFF OPEN, 25 passing, none failing; rev B 26).
+
+**Top, rev A, fourth pass** (`runs/top_route_fourth.rst`, commits 64f763d and a89ec1f, picture
+`runs/kowhai_lsu_route_fourth.png`), before the handshake repair. The top is routed in detail to zero
 markers for the first time, in six router iterations (54 minutes at twelve
 threads): the spine's M2 end-of-line markers of the earlier passes clear
 from the router's third iteration on, which the earlier passes, cut after
