@@ -688,7 +688,16 @@ timing model and are estimates.
      - 0
      - 0 router
      - 7,739 (73.9%)
-%TOPROW%
+   * - ``ring_handshake``, top whole sign-off
+     - kowhai_lsu
+     - GDS, whole sign-off (SIGNOFF OPEN, 24 passing, none failing)
+     - -289.3
+     - -102,900
+     - -29.2 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 7,622 (73.9%)
+
 The two scratch global routes started from the second pass's clock-tree
 database and were not drawn; each global route ended with no overflow
 (27.8% of the derated tracks), and their hold is the functional report's
