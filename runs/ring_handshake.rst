@@ -79,6 +79,94 @@ of lines and 99.0% of branches, mutants 30 of 30 and 16 of 20 in control
 (survivors 90, 91, 102 and 106, as before). ``make xcheck xcheck-bad`` passes
 with the lost-reset case rewritten on the new node.
 
+Layout
+------
+
+The top's RTL changed, and this machine held no routed database of the
+fourth pass, so both levels were built again from an empty build folder on
+the committed scripts, and the top took a new run of its whole chain rather
+than an ECO. The bank's RTL did not change. Times are wall clock at the
+thread counts of ``make signoff``, with other stages running beside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - result
+   * - bank synthesis to views (``make synth-bank``, ``route-bank views-bank``)
+     - 20:03, 52 min
+     - routed with no marker
+   * - top floorplan to clock tree, in ``make signoff`` from 20:11
+     - 20:31
+     - clock tree built
+   * - top global route
+     - 21:01
+     - no overflow
+   * - top detailed route
+     - 22:05, 63 min at twelve threads
+     - 0 markers
+   * - bank whole run (four threads)
+     - about 20:45
+     - SIGNOFF OPEN, 25 passing, none failing (setup -61.1 ps, output
+       setup -68.4 ps, hold -0.8 ps, as in ``bank_route_sixth``)
+   * - rev B bank ECO and its whole run
+     - 21:11 and about 21:40
+     - SIGNOFF OPEN, 26 passing, none failing (setup -68.4 ps at worst,
+       hold -0.9 ps, as in ``revb_sizing``)
+   * - top whole run (eleven threads)
+     - 23:22, 4,387 s
+     - SIGNOFF OPEN, 24 passing, none failing
+   * - rev B top ECO route (eight threads)
+     - killed twice
+     - the kernel ended the detailed route for lack of memory (31.0 GB
+       peak), first beside the top's whole run, as ``make signoff`` then
+       scheduled it, and then beside the own checks
+
+The top's whole run, against the fourth pass before the repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top_route_fourth``
+     - ``ring_handshake``
+   * - setup at SS
+     - -279.2 ps, 1,637 endpoints
+     - -289.3 ps, 1,627 endpoints, ``u_miss.entry_line[3]`` into
+       ``u_miss.entry_present[0]``
+   * - setup at TT
+     - passes
+     - -7.0 ps on 2 slot address inputs
+   * - output setup at SS
+     - -86.5 ps on ``freeze``
+     - -80.2 ps on ``freeze``
+   * - hold at FF
+     - -21.6 ps, 63 endpoints
+     - -29.2 ps, 21 endpoints, the copyback's ``issue_beat`` into its line
+       buffer's chip enable
+   * - port skew at SS
+     - 90.1 ps, 25 registers
+     - 68.8 ps, 15 registers
+   * - clock-pin slew at TT
+     - passes
+     - 128.7 ps on 7 pins
+   * - slew over 320 ps at SS
+     - 15 pins, worst 363 ps
+     - 35 pins, worst 378.6 ps
+   * - static IR drop, VDD
+     - 2.31%
+     - 2.31%
+   * - cells with taps
+     - 60,792
+     - 60,599
+
+The new clock-pin slew misses are the ring counters ``u_ring_regs.count`` on
+one leaf net, ``clknet_leaf_5_clk_regs``: 19 registers in one row over 143 um
+from one ``BUFx16f``. It is the tree's known leaf clustering, which the new
+placement happened to apply to registers strung along a row. No repair of
+it was made in this run.
+
 Not checked
 -----------
 
@@ -90,3 +178,9 @@ Not checked
   own.
 * The ``HOLD`` state's wait for an acknowledge still high from the previous
   access is not reached by any run (coverage lists its ``else`` branch).
+* Rev B's top was not routed or signed off with the repaired handshake in
+  this run (see above). Its patch stage did apply both patches to the new
+  RTL, and 50 of the patch's inputs on register nets moved to buffered
+  copies before the route was ended.
+* The own checks (flat timing, scan shift, targets) have not run on the new
+  top.
