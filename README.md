@@ -92,9 +92,12 @@ chains, and 24 of 29 targets, missing the bank's utilization (48.1%), the
 flat port register arrivals (227 off the mean at SS) and the drop across the
 levels (3.07% on VDD against 3%).
 
-**Top, rev B** (`runs/revb_sizing.rst`, commits 0b2c687 and 3c83199,
-picture `runs/kowhai_lsu_revb_sized_route.png`). The
-ECO on the fourth-pass top adds 217 cells and removes 139 (0.36% against
+**Top, rev B, fourth pass** (`runs/revb_sizing.rst`, commits 0b2c687 and 3c83199,
+picture `runs/kowhai_lsu_revb_sized_route.png`), before the handshake
+repair. Rev B's top on the repaired top has no whole run yet
+(`runs/ring_handshake.rst`): both patches apply to the new RTL, and its ECO route was ended twice for lack
+of memory (see the record).
+The ECO on the fourth-pass top adds 217 cells and removes 139 (0.36% against
 1%, no new register, none of rev A's cells moved or resized), with a patch
 proved against rev B's netlist, sizes the patch's own cells and routes with
 no marker (46 minutes at eight threads). Its whole sign-off run is SIGNOFF
@@ -109,8 +112,8 @@ limit at TT on one register.
 
 **Hand-off views.** `make handoff` builds and checks the ten files of each
 level and revision; each of the four targets has run (43 s to 413 s each),
-rev B's on its ECO databases from before the sizing step, which make now
-builds again from the sized ones.
+rev B's on its ECO databases from before the sizing step, all before the
+handshake repair. They have not been built on the repaired top.
 
 **Release bars.** `signoff run --release` on both bank revisions ends
 SIGNOFF FAIL on exactly the items that their whole runs list as open (slack,
@@ -118,12 +121,14 @@ clocks, goals, record; `runs/release_runs.rst`, commit 5bbe2a5). The top's relea
 not made, since its whole runs already fail or stand open on checks that the
 release bars fail.
 
-**Not done.** `make signoff` now builds and signs off both revisions of
-both levels in three steps with pinned thread counts, but it has not yet run
-from an empty build folder in one invocation (each stage has been built from empty by the same make
-targets, and `runs/make_signoff_first.rst` records one run on a current
-build folder), so the five-and-a-half-hour schedule and its timeline are
-open, as is release 1.0.
+**Not done.** `make signoff` builds and signs off both revisions of both
+levels with pinned thread counts. On this machine every stage was built
+from an empty build folder: the bank by its own make targets, then `make
+signoff` through the top's whole run (`runs/ring_handshake.rst`), but rev
+B's top route ran out of memory beside the top's whole run as the target
+then scheduled it, and again beside the own checks. The steps after the
+top's route now run one after another, and that schedule has not yet run
+to the end, so the timeline of one invocation and release 1.0 are open.
 
 Closed:
 
@@ -145,7 +150,7 @@ Closed:
   routing with the patch's own cells sized, whole sign-off runs of both
   (SIGNOFF OPEN, none failing), and the ECO size check
   (`eco/eco_compare.py`, shown failing on a bad input);
-- CI within its 20-minute aim (700 s on a clean clone of commit 5bbe2a5);
+- CI within its 20-minute aim (799 s on a clean clone of commit cfcbaa5);
 - content-based rebuilds for rev A's and rev B's stages.
 
 Open (each a row in `signoff/pending`):
@@ -171,8 +176,12 @@ Open (each a row in `signoff/pending`):
   stages (the stamps follow content but carry the date of the last change),
   and a remade finish stage did not refresh `final.odb` in the same
   invocation;
-- rev B at the top: the patch's loads on the core reset register's
-  unbuffered output and its nets' slew, which the size-only repair leaves;
+- rev B at the top on the repaired top: its whole run (`revb_signoff`);
+  the patch's new loads on register outputs now take the nearest buffered
+  copy (commit 599b585), which is not yet measured, and its nets' slew,
+  which the size-only repair leaves;
+- the own checks on the repaired top, and its clock-pin slew on one leaf
+  net of the ring counters;
 - `make signoff` from an empty build folder within about five and a half
   hours, and release 1.0.
 
