@@ -121,7 +121,9 @@ thread counts of ``make signoff``, with other stages running beside.
      - killed twice
      - the kernel ended the detailed route for lack of memory (31.0 GB
        peak), first beside the top's whole run, as ``make signoff`` then
-       scheduled it, and then beside the own checks
+       scheduled it, and then beside the own checks; a third try, alone,
+       was in the router's second iteration (about 1,500 markers) after an
+       hour and was not finished
 
 The top's whole run, against the fourth pass before the repair:
 

@@ -96,7 +96,7 @@ levels (3.07% on VDD against 3%).
 picture `runs/kowhai_lsu_revb_sized_route.png`), before the handshake
 repair. Rev B's top on the repaired top has no whole run yet
 (`runs/ring_handshake.rst`): both patches apply to the new RTL, and its ECO route was ended twice for lack
-of memory (see the record).
+of memory, and a third try, alone, did not finish (see the record).
 The ECO on the fourth-pass top adds 217 cells and removes 139 (0.36% against
 1%, no new register, none of rev A's cells moved or resized), with a patch
 proved against rev B's netlist, sizes the patch's own cells and routes with
