@@ -122,8 +122,12 @@ thread counts of ``make signoff``, with other stages running beside.
      - the kernel ended the detailed route for lack of memory (31.0 GB
        peak), first beside the top's whole run, as ``make signoff`` then
        scheduled it, and then beside the own checks; a third try, alone,
-       was in the router's second iteration (about 1,500 markers) after an
-       hour and was not finished
+       routed to 0 markers (4,938 s for the target)
+   * - rev B top, flow's extraction
+     - 00:48
+     - setup -289.3 ps at SS (rev A's class), hold -28.9 ps at FF, slew
+       still over the limit on the patch's pins (worst 396.3 ps at
+       ``eco_revb_73204/B``); no whole run
 
 The top's whole run, against the fourth pass before the repair:
 
@@ -180,9 +184,9 @@ Not checked
   own.
 * The ``HOLD`` state's wait for an acknowledge still high from the previous
   access is not reached by any run (coverage lists its ``else`` branch).
-* Rev B's top was not routed or signed off with the repaired handshake in
-  this run (see above). Its patch stage did apply both patches to the new
-  RTL, and 50 of the patch's inputs on register nets moved to buffered
-  copies before the route was ended.
+* Rev B's top on the repaired top is routed (both patches applied, 193
+  cells added by the patch, 50 of its inputs on register nets moved to
+  buffered copies), but its whole run was not made, so its output setup on
+  ``axi_rready`` and its ECO size check have not been read.
 * The own checks (flat timing, scan shift, targets) have not run on the new
   top.

@@ -95,8 +95,10 @@ levels (3.07% on VDD against 3%).
 **Top, rev B, fourth pass** (`runs/revb_sizing.rst`, commits 0b2c687 and 3c83199,
 picture `runs/kowhai_lsu_revb_sized_route.png`), before the handshake
 repair. Rev B's top on the repaired top has no whole run yet
-(`runs/ring_handshake.rst`): both patches apply to the new RTL, and its ECO route was ended twice for lack
-of memory, and a third try, alone, did not finish (see the record).
+(`runs/ring_handshake.rst`): both patches apply to the new RTL, and its ECO route, ended twice for lack of
+memory, routes alone with no marker (flow's extraction: setup -289.3 ps at
+SS, rev A's class, hold -28.9 ps at FF, slew up to 396.3 ps on the patch's
+pins; see the record).
 The ECO on the fourth-pass top adds 217 cells and removes 139 (0.36% against
 1%, no new register, none of rev A's cells moved or resized), with a patch
 proved against rev B's netlist, sizes the patch's own cells and routes with
