@@ -59,7 +59,7 @@ skew 79.6 ps and the die goal. The patched `frz_in` cone (-150.4 ps before
 the sizing step, `runs/revb_eco_bank.rst`) is off the failing list.
 
 **Top, rev A, with the repaired handshake** (`runs/ring_handshake.rst`,
-picture `runs/kowhai_lsu_route_ring.png`). The RTL change reaches the top
+commits cfcbaa5 and 3005e0a, picture `runs/kowhai_lsu_route_ring.png`). The RTL change reaches the top
 by a new run of the whole chain from synthesis, on the same scripts, since
 the routed databases of the earlier pass were not at hand on this machine.
 It routes with no marker (63 minutes at twelve threads), and its whole
@@ -95,7 +95,7 @@ levels (3.07% on VDD against 3%).
 **Top, rev B, fourth pass** (`runs/revb_sizing.rst`, commits 0b2c687 and 3c83199,
 picture `runs/kowhai_lsu_revb_sized_route.png`), before the handshake
 repair. Rev B's top on the repaired top has no whole run yet
-(`runs/ring_handshake.rst`): both patches apply to the new RTL, and its ECO route, ended twice for lack of
+(`runs/ring_handshake.rst`, commit 3005e0a): both patches apply to the new RTL, and its ECO route, ended twice for lack of
 memory, routes alone with no marker (flow's extraction: setup -289.3 ps at
 SS, rev A's class, hold -28.9 ps at FF, slew up to 396.3 ps on the patch's
 pins; see the record).
