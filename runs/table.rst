@@ -697,6 +697,15 @@ timing model and are estimates.
      - 0
      - 0 router, 0 deck
      - 7,622 (73.9%)
+   * - ``ring_handshake``, rev B top ECO on the repaired top, flow's extraction
+     - kowhai_lsu rev B
+     - GDS (ECO route to zero markers alone; two earlier tries ended for lack of memory); no whole run
+     - -289.3
+     - -106,375
+     - -28.9 (FF)
+     - 0
+     - 0 router
+     - 7,745 (73.9%)
 
 The two scratch global routes started from the second pass's clock-tree
 database and were not drawn; each global route ended with no overflow
