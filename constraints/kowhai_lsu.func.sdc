@@ -82,6 +82,14 @@ set_output_delay {*}$ring_clock -min 0 $ring_outputs
 set_max_delay 1176.5 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
+# Ring reset into the handshake's core side
+# The node's synchronized reset clears the core side's own synchronizer, so
+# it is bounded like the reset ports. That synchronizer releases it after
+# two clk edges, so there is no hold check.
+set ring_reset [get_cells {ring_rst_sync_n*}]
+set_max_delay 1176.5 -ignore_clock_latency -from $ring_reset -to [get_clocks clk]
+set_false_path -hold -from $ring_reset -to [get_clocks clk]
+
 # Ring to core crossing
 # The request passes a two-flop synchronizer. The node holds the access
 # fields from before the request rises until the acknowledge returns, so one

@@ -646,9 +646,11 @@ set 0 can take another set's tags.
 A reset of ``ring_rst_n`` clears the ring node and its handshake, abandons a
 register access in flight and leaves the registers as they are. A write that
 the core domain has already taken still takes place, and no response is
-sent for it. The cache keeps running. The ring port samples its
-first flit at the third rising edge of ``ring_clk`` after the release and
-drops flits until it first sees ``ring_in_valid`` low.
+sent for it. This holds for a pulse that holds no rising edge of
+``ring_clk`` too, which clears the node at the next edge. The cache keeps
+running. The ring port samples its first flit at the third rising edge of
+``ring_clk`` after the release and drops flits until it first sees
+``ring_in_valid`` low.
 
 Both reset ports are bounded by one core period from the pin to the
 registers, with no hold check. You can therefore drive them from either
@@ -713,7 +715,7 @@ Each chain's first flop takes its ``scan_in`` bit through a port buffer at the
 pin. Each chain's last flop passes an AND gate with ``scan_en``, so
 ``scan_out`` is low in functional mode. ASAP7's scan flop has only an
 inverted output, so a chain with an odd number of flops returns the pattern
-inverted. A chain stays on one clock and has no lockup latch. The top's four
+inverted. A chain stays on one clock and has no lockup latch. The top's six
 reset synchronizer flops have an asynchronous reset and no scan twin, and are
 on no chain.
 

@@ -555,9 +555,14 @@ rise at the assertion itself and no transfer is offered or taken before that
 edge. The ring node reaches
 its registers over a four-phase request and acknowledge handshake, each
 direction through a two-flop synchronizer. The handshake's core side takes
-only the ring reset, through a third synchronizer on ``clk``, so it keeps
-working in core reset. It answers an access that it takes in core reset with
-the error bit, and the node waits for that answer alone.
+only the ring reset, so it keeps working in core reset. It answers an access
+that it takes in core reset with the error bit, and the node waits for that
+answer alone. Its ring reset comes from the node's synchronized reset through
+a third synchronizer on ``clk``, so it lasts until after the ``ring_clk``
+edge at which the node drops its request, also for a ``ring_rst_n`` pulse
+that holds no such edge. The acknowledge is held high in that reset, so the
+node raises no request until the core side has left it. An access is
+therefore taken only from a request raised after both sides left the reset.
 
 Each bank registers its ``rst_n`` at the pin before use, in 13 copies kept
 apart in synthesis: one each for the control, the pass registers, the store

@@ -144,9 +144,13 @@ module kowhai_lsu (
         .rst_n     (ring_rst_sync_n)
     );
 
+    // Reset the handshake's core side from the node's synchronized reset
+    // It then stays in reset past the ring edge at which the node drops its
+    // request, also for a ring_rst_n pulse that holds no ring_clk edge, so it
+    // never takes a request left from before the reset.
     lsu_reset_sync u_ring_core_reset_sync (
         .clk       (clk),
-        .raw_rst_n (ring_rst_n),
+        .raw_rst_n (ring_rst_sync_n),
         .rst_n     (ring_rst_core_n)
     );
 

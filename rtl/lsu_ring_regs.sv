@@ -67,9 +67,11 @@ module lsu_ring_regs (
     assign clear         = write_control && reg_wdata[1];
 
     // Acknowledge until the request falls
+    // The acknowledge is high in the ring reset, so the node raises no request
+    // until this side has left the reset.
     always_ff @(posedge clk) begin
         if (!ring_rst_n)
-            reg_ack <= 1'b0;
+            reg_ack <= 1'b1;
         else
             reg_ack <= req_seen;
     end

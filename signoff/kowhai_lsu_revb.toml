@@ -119,6 +119,12 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "the reset synchronizers have no scan flop, so shifting leaves their structure as in functional mode"
 
+# Ring reset into the handshake's core side
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_sync_n"]
+reason = "the ring node's synchronized reset, asserted asynchronously into the two-flop synchronizer of the handshake's core side and released through it"
+
 # Ring handshake
 [[crossing]]
 scheme = "synchroniser"

@@ -3052,6 +3052,237 @@ module kowhai_lsu_tb;
              cut_error_answers, cut_clean_answers, cut_checked, cut_mismatches);
   endtask
 
+  // Ring reset pulse between two ring_clk edges
+  // Ring edges are counted from the one that samples the last flit of a COUNT_CTRL write,
+  // which is edge 0. The core domain takes the write at the third or fourth clk edge after
+  // ring edge 2.
+  localparam real RING_PERIOD_NS = 10.0;
+
+  logic        hit_flow = 0;
+  logic [31:0] hit_address = '0;
+  int          control_answers = 0;
+  int          answer_flit = 0;
+  realtime     clk_rise_last = 0;
+  realtime     clk_rise_before = 0;
+
+  // Keep load hits queued for every cycle while hit_flow is set
+  always @(posedge clk) begin
+    bundle_t hit;
+    while (hit_flow && queue.size() < 4) begin
+      hit = '0;
+      hit.valid[0] = 1'b1;
+      hit.addr[31:0] = hit_address;
+      hit.be[15:0] = 16'hFFFF;
+      queue.push_back(hit);
+    end
+  end
+
+  // Count COUNT_CTRL write responses on the ring output, with or without the error bit
+  always @(posedge ring_clk) begin
+    if (!ring_out_valid) begin
+      answer_flit = 0;
+    end else begin
+      if (answer_flit == 0 && (ring_out_data & 16'hBFFF) == 16'hA102)
+        control_answers++;
+      answer_flit = answer_flit == 2 ? 0 : answer_flit + 1;
+    end
+  end
+
+  // Record the last two rising edges of clk
+  always @(posedge clk) begin
+    clk_rise_before = clk_rise_last;
+    clk_rise_last = $realtime;
+  end
+
+  // Predict the rising edges of clk from the last two
+  function automatic realtime clk_rise_after(input realtime at, input int count);
+    real period;
+    period = clk_rise_last - clk_rise_before;
+    return clk_rise_last + period * ($floor((at - clk_rise_last) / period) + count);
+  endfunction
+
+  function automatic real clk_rise_distance(input realtime at);
+    realtime next;
+    realtime previous;
+    next = clk_rise_after(at, 1);
+    previous = next - (clk_rise_last - clk_rise_before);
+    return (next - at < at - previous) ? next - at : at - previous;
+  endfunction
+
+  // Write COUNT_CTRL = 3 while a load hit is accepted every cycle, and pull ring_rst_n low for
+  // width ns from offset ns after ring edge pulse_edge (no reset for a width of 0). Then read
+  // BUNDLES, and return it with the number of bundles accepted after the third clk edge past
+  // ring edge 2.
+  task automatic pulse_case(input int pulse_edge, input real offset, input real width,
+                            output longint value, output longint counted, output int answers);
+    logic [31:0] result;
+    logic [31:0] bundles;
+    logic error;
+    logic answered;
+    realtime start;
+    realtime edge0;
+    realtime edge2;
+    realtime fall;
+    realtime rise;
+    realtime take3;
+    realtime take4;
+    longint after3;
+    longint after4;
+    longint frozen;
+    int answers_before;
+
+    // Start the load hits
+    hit_flow = 1;
+    wait_cycles(8);
+    frozen = u_ref.frozen_cycles;
+    answers_before = control_answers;
+
+    // Start in a ring cycle in which no clk edge meets ring edge 2 or an edge of the pulse.
+    // At a slow clk the fourth clk edge can fall after ring edge 3, where the write may be
+    // abandoned before it is taken, so the cycle must also put it before the pulse.
+    do begin
+      @(posedge ring_clk);
+      start = $realtime;
+      #2.5;
+      edge0 = start + 4 * RING_PERIOD_NS;
+      edge2 = edge0 + 2 * RING_PERIOD_NS;
+      fall = edge2 + (pulse_edge - 2) * RING_PERIOD_NS + offset;
+      rise = fall + width;
+    end while (clk_rise_distance(edge2) < 0.01
+               || (width > 0 && (clk_rise_distance(fall) < 0.01 || clk_rise_distance(rise) < 0.01
+                                 || clk_rise_after(edge2, 4) > fall - 0.01)));
+
+    // Send the write and cut it
+    fork
+      u_ring.access(1'b1, 8'h02, 32'h0000_0003, result, error, answered);
+      begin
+        wait_last_flit(16'h2102);
+        if ($realtime > edge0 + 0.001 || $realtime < edge0 - 0.001)
+          fail($sformatf("last flit of the COUNT_CTRL write sampled at %0.3f ns, expected %0.3f ns", $realtime, edge0));
+        take3 = clk_rise_after(edge2, 3);
+        take4 = clk_rise_after(edge2, 4);
+        fork
+          begin
+            #(take3 + period_ns / 4.0 - $realtime);
+            after3 = u_ref.bundles;
+            #(take4 - take3);
+            after4 = u_ref.bundles;
+          end
+          begin
+            if (width > 0) begin
+              #(fall - $realtime);
+              ring_rst_n = 1'b0;
+              #(width);
+              ring_rst_n = 1'b1;
+            end
+          end
+        join
+      end
+    join
+
+    // Let the node take input again, stop the bundles and read the count
+    if (width > 0)
+      repeat (3)
+        @(posedge ring_clk);
+    hit_flow = 0;
+    wait_queue();
+    wait_cycles(4);
+    reg_read(8'h10, bundles, 1'b0);
+    value = longint'(bundles);
+    counted = u_ref.bundles - after3;
+    answers = control_answers - answers_before;
+    if (after4 != after3 + 1 || u_ref.frozen_cycles != frozen)
+      fail($sformatf("bundles not accepted in every cycle around the take edges, %0d frozen cycles", u_ref.frozen_cycles - frozen));
+    if (width == 0 && (!answered || error))
+      fail($sformatf("COUNT_CTRL write without a reset: answered %0d, error bit %0d", answered, error));
+  endtask
+
+  task automatic test_ring_reset_pulse();
+    real nominal;
+    real offset;
+    real width;
+    longint value;
+    longint counted;
+    longint delay;
+    int answers;
+    int wrong;
+    int responses;
+    int total_cases;
+    int total_wrong;
+    int total_responses;
+
+    // Warm the line of the load hits
+    $display("ring_reset_pulse: COUNT_CTRL = 3 written while a load hit is accepted every cycle, ring_rst_n pulsed between two ring_clk edges");
+    l2_steady(L2_LATENCY);
+    checked_mode(1);
+    hit_address = line_address(3, 10);
+    warm(3, 1, 10, 1);
+    quiesce();
+    nominal = period_ns;
+    total_cases = 0;
+    total_wrong = 0;
+    total_responses = 0;
+
+    // Run at the nominal clocks and at a slower clk
+    for (int ratio = 0; ratio < 2; ratio++) begin
+      period_ns = ratio == 0 ? nominal : 3.1;
+      wait_cycles(4);
+
+      // Measure the counting delay on a write that no reset cuts
+      // The delay from an accepted bundle to its count is not fixed by the interface, so it is
+      // measured here. This write is taken at the third or fourth edge as well, so a cut write
+      // may read one above or one below it.
+      pulse_case(0, 0.0, 0.0, value, counted, answers);
+      delay = value - counted;
+      if (answers != 1)
+        fail($sformatf("%0d responses seen for a COUNT_CTRL write without a reset, expected 1", answers));
+      $display("ring_reset_pulse: clk %0.4f ns, write without a reset answered, BUNDLES %0d, %0d more than the bundles accepted after the third clk edge",
+               period_ns, value, delay);
+
+      // Pulse after ring edge 3 and after ring edge 4, then over one ring_clk edge
+      for (int group = 0; group < 3; group++) begin
+        wrong = 0;
+        responses = 0;
+        for (int i = 0; i < (group < 2 ? 20 : 4); i++) begin
+          if (group < 2) begin
+            width = 0.3 + 0.3 * i;
+            offset = 0.1 + 0.01 * ((7 * i) % 21);
+          end else begin
+            offset = 0.2;
+            width = RING_PERIOD_NS - offset + ((i % 2 == 0) ? 0.5 : 3.0);
+          end
+          pulse_case(group < 2 ? 3 + group : 3 + i / 2, offset, width, value, counted, answers);
+          responses += answers;
+          total_cases++;
+          if (value < counted + delay - 1 || value > counted + delay + 1) begin
+            wrong++;
+            if (wrong <= 3)
+              $display("ring_reset_pulse: ring_rst_n low %0.2f ns from %0.2f ns after ring edge %0d, BUNDLES %0d, expected %0d to %0d",
+                       width, offset, group < 2 ? 3 + group : 3 + i / 2, value, counted + delay - 1, counted + delay + 1);
+          end
+        end
+        if (group < 2)
+          $display("ring_reset_pulse: clk %0.4f ns, ring_rst_n low 0.3 to 6 ns from 0.1 to 0.3 ns after ring edge %0d, %0d cases, %0d BUNDLES wrong, %0d write responses",
+                   period_ns, 3 + group, 20, wrong, responses);
+        else
+          $display("ring_reset_pulse: clk %0.4f ns, ring_rst_n low over one ring_clk edge from ring edge 3 or 4, %0d cases, %0d BUNDLES wrong, %0d write responses",
+                   period_ns, 4, wrong, responses);
+        total_wrong += wrong;
+        total_responses += responses;
+      end
+    end
+    period_ns = nominal;
+    wait_cycles(4);
+
+    // Check the result of all cases
+    reg_expect(8'h02, 32'h0000_0001, 32'h0000_0001);
+    if (total_wrong > 0)
+      fail($sformatf("%0d cut COUNT_CTRL writes left BUNDLES outside the count of one clear", total_wrong));
+    if (total_responses > 0)
+      fail($sformatf("%0d responses seen for COUNT_CTRL writes cut by ring_rst_n", total_responses));
+    $display("ring_reset_pulse: %0d cases, %0d BUNDLES wrong, %0d write responses", total_cases, total_wrong, total_responses);
+  endtask
+
   // Register ring
   longint counter_base [6];
   longint counter_value [6];
@@ -3230,6 +3461,7 @@ module kowhai_lsu_tb;
       "reset_ring": test_reset_ring();
       "ring": test_ring();
       "ring_core_reset": test_ring_core_reset();
+      "ring_reset_pulse": test_ring_reset_pulse();
       "service": test_service();
       "revb": test_revb();
       default: fail($sformatf("unknown test %s", name));

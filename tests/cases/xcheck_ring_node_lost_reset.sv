@@ -100,9 +100,11 @@ module lsu_ring_node (
 
     // Step the access
     // The core side answers every access, in core reset too, so the node
-    // waits for the acknowledge alone. The acknowledge synchronizer reads low
-    // for two cycles after a ring reset, and a request frame takes three
-    // cycles to arrive, so HOLD sees the true level.
+    // waits for the acknowledge alone. The core side holds the acknowledge
+    // high in its own ring reset, which ends after this node's, so HOLD
+    // raises the request only once that side is out of reset. The acknowledge
+    // synchronizer reads low for two cycles after a ring reset, and a request
+    // frame takes three cycles to arrive, so HOLD sees the true level.
     always_ff @(posedge ring_clk) begin
         if (!ring_rst_n) begin
             state   <= IDLE;
