@@ -1,0 +1,122 @@
+Ring reset pulse between two ring edges
+=======================================
+
+Cause
+-----
+
+A register write that the core domain had taken could be done a second time
+when ``ring_rst_n`` pulsed low between two rising edges of ``ring_clk``. The
+core side of the handshake (``u_req_sync`` and ``reg_ack`` in
+``lsu_ring_regs``) took the ring reset through its own synchronizer on
+``clk``, fed from the ``ring_rst_n`` pin, while the ring node clears
+``reg_req`` only at its next ``ring_clk`` edge. For a pulse that holds no
+ring edge, the core side left reset two ``clk`` edges after the pin rose,
+found ``reg_req`` still high from the access in flight and its own
+acknowledge cleared, and took the access again. A ``COUNT_CTRL`` clear was
+then done twice, 13 ns or 24 ns apart, so ``BUNDLES`` read 5 to 18 low. A
+pulse over one ring edge cleared ``reg_req`` before the core side left reset
+and was not affected.
+
+Fix
+---
+
+The core side's synchronizer (``u_ring_core_reset_sync``) now takes the
+node's synchronized reset (``ring_rst_sync_n``) instead of the pin. It
+asserts with it and releases two ``clk`` edges after it, so the core side is
+in reset over the ``ring_clk`` edge at which the node drops its request. Its
+acknowledge is held high in that reset, so the node, which raises a request
+only with the acknowledge low, raises none until the core side has left the
+reset, at any ratio of the two clocks. An access is therefore taken only from
+a request raised after both sides left the reset.
+
+The new path from the node's reset register on ``ring_clk`` to the
+synchronizer's clear pins on ``clk`` is bounded by one core period with no
+hold check in both modes, as the reset ports are, and both top sign-off
+configurations list it as a reset crossing. The ``ring_rst_n`` pin now
+reaches only the node's synchronizer.
+
+Test
+----
+
+The bench's ``ring_reset_pulse`` test (in the ``ring,reset_ring`` run) writes
+``COUNT_CTRL`` = 3 while a load hit is accepted in every cycle and pulls
+``ring_rst_n`` low for 0.3 to 6 ns, from 0.1 to 0.3 ns after the third or
+the fourth ring edge after the write's last flit, 20 cases each, with four
+control pulses over one ring edge, at ``clk`` periods of 1.1765 ns and
+3.1 ns. No response may be sent, and ``BUNDLES`` read afterwards must count
+the bundles accepted after the edge that took the write. The delay from an
+accepted bundle to its count is measured on one uncut write at each clock,
+and the window allows the third or fourth take edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - group
+     - cases
+     - ``BUNDLES`` wrong
+     - responses
+   * - before the fix (b50fab3), ``clk`` 1.1765 ns
+     - after ring edge 3, after ring edge 4, over one edge
+     - 20, 20, 4
+     - 20, 20, 0
+     - 0
+   * - before the fix, ``clk`` 3.1 ns
+     - after ring edge 3, after ring edge 4, over one edge
+     - 20, 20, 4
+     - 9, 8, 0
+     - 0
+   * - fixed, both clocks
+     - all
+     - 88
+     - 0
+     - 0
+
+First misses before the fix::
+
+    ring_reset_pulse: ring_rst_n low 0.30 ns from 0.10 ns after ring edge 3, BUNDLES 34, expected 44 to 46
+    ring_reset_pulse: ring_rst_n low 0.30 ns from 0.10 ns after ring edge 4, BUNDLES 34, expected 52 to 54
+    ERROR bench at cycle 15228: 57 cut COUNT_CTRL writes left BUNDLES outside the count of one clear
+    BENCH FAIL 1 errors
+
+At ``clk`` 3.1 ns only long pulses are missed before the fix, because with
+them the old core side left reset after the node had dropped its request.
+The test alone takes 0.6 s of wall time.
+
+Layout
+------
+
+The top's RTL and constraints changed, so the top took a new run of its whole
+chain from synthesis on the committed scripts, and rev B's top a new ECO on
+it. The bank's RTL did not change and its rev A database was kept. Rev B's
+copy of the RTL is made from every RTL file, so rev B's bank was patched and
+routed again as well, with the same result. Times are wall clock at the
+thread counts of ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - result
+   * - top synthesis to clock tree, from 02:00
+     - 02:29
+     - clock tree built
+   * - top global route
+     - 02:59
+     - no overflow; after its repair the flow reads setup -268.4 ps at SS
+   * - top detailed route
+     - 04:10, 4,058 s at twelve threads, 25.4 GB peak
+     - 0 markers in five iterations
+   * - top, flow's extraction
+     - 04:10
+     - setup -287.2 ps at SS (TNS -117.5 ns), hold -26.8 ps at SS and
+       -37.9 ps at FF
+   * - rev B bank ECO and its whole run (four threads)
+     - 03:08 and 03:42
+     - SIGNOFF OPEN, 26 passing, none failing (setup -61.8 ps, output
+       setup -68.4 ps, hold -0.9 ps at FF, as in ``revb_sizing``)
+   * - top crossings (``--only crossings``)
+     - 04:15
+     - PASS, the node's reset into the core side's synchronizer taken by
+       its new reset entry
