@@ -130,8 +130,8 @@ test-flow:
 # Rev B's top routes in about 31 GB, and the kernel ended that route for lack
 # of memory twice, once beside the top's whole run and once beside the own
 # checks. Each run writes build/signoff/NAME, and the own checks read rev
-# A's. A failing step does not stop the next one, and the target fails if
-# any did.
+# A's. A failing step does not stop the next one, nor a failing own check
+# the others, and the target fails if any did.
 SIGNOFF_TOP := signoff run -j 11
 
 .PHONY: signoff-top signoff-revb-bank signoff-revb-top
@@ -142,7 +142,7 @@ signoff:
 	$(MAKE) -j 3 -k signoff-bank route-top signoff-revb-bank || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) revb-top || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) signoff-revb-top || status=1; \
 	exit $$status
 

@@ -120,3 +120,76 @@ thread counts of ``make signoff``.
      - 04:15
      - PASS, the node's reset into the core side's synchronizer taken by
        its new reset entry
+   * - top whole run, first try, beside rev B's ECO route (six threads)
+     - 04:55, ended by the kernel
+     - the ECO route's detailed router held 30.0 GB and the run's own
+       process 10.6 GB when memory ran out; the run was started again
+   * - rev B top ECO (synthesis, patch, route at eight threads, finish)
+     - 05:38, 88 min for the target beside the top's whole runs
+     - patch of 199 cells added and 134 removed, proved; 0 markers
+       (detailed route 3,899 s, 31.2 GB peak); flow's extraction setup
+       -288.4 ps at SS, hold -27.6 ps at SS and -38.3 ps at FF
+   * - top whole run, second try from 05:20, beside the rest of rev B's
+       ECO route and then rev B's top run (six threads)
+     - 06:29, 4,144 s
+     - SIGNOFF OPEN, 24 passing, none failing
+
+The top's whole run, against the top with the first repair alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``ring_handshake``
+     - ``ring_reset_pulse``
+   * - setup at SS
+     - -289.3 ps, 1,627 endpoints
+     - -287.2 ps, 1,596 endpoints, ``u_miss.entry_fetch[3]`` into entry 0's
+       clock gate enable (DR-33)
+   * - setup at TT
+     - -7.0 ps on 2 slot address inputs
+     - passes
+   * - output setup at SS
+     - -80.2 ps on ``freeze``
+     - -72.7 ps on seven bank chains' ``scan_out`` and ``freeze``
+   * - hold at SS, TT, FF
+     - -6.7, -2.9, -29.2 ps
+     - -28.2, -33.8, -37.1 ps (3, 3 and 28 endpoints), slot byte enables
+       into E1
+   * - port skew at SS
+     - 68.8 ps, 15 registers
+     - 60.0 ps, 4 registers (TT and FF pass)
+   * - clock-pin slew at TT
+     - 128.7 ps on 7 pins (ring counters)
+     - 90.4 ps on 2 pins (``u_miss.u_plru.hit_set_q``)
+   * - slew over 320 ps at SS
+     - 35 pins, worst 378.6 ps
+     - 28 pins, worst 360.2 ps
+   * - static IR drop, VDD
+     - 2.31%
+     - 2.31%
+   * - synthesized cells
+     - 46,109
+     - 46,150
+
+The levels check also notes that the bank's whole run, kept from
+``ring_handshake``, is older than the ring RTL files that the bank's bench
+reads. That run was not made again.
+
+Not checked
+-----------
+
+* The node's wait in ``HOLD`` for a high acknowledge is reached by no run
+  (coverage lists that branch), so the acknowledge held high in the core
+  side's ring reset, which matters only when ``clk`` is far slower than
+  ``ring_clk``, is argued from the RTL and not simulated.
+* The test measures the delay from an accepted bundle to its count on one
+  uncut write at each clock, so a change of that delay common to every write
+  would not be seen.
+* In simulation the write is always taken at the third ``clk`` edge, and
+  the synchronizers are never metastable. Cases with a ``clk`` edge within
+  10 ps of ring edge 2 or of a pulse edge are skipped, and at ``clk`` 3.1 ns
+  the cases in which the write can be abandoned before it is taken are not
+  run.
+* ``ring_clk`` stays at 10 ns in the bench, so the second clock ratio is a
+  slower ``clk``.
