@@ -722,8 +722,8 @@ on no chain.
 The scan shift simulation passes through the routed bank's four chains
 (1,610 and 1,611 flops) and all 21 chains of the routed top (chains 0 to 15
 through the banks, 16 to 19 of 1,662 and 1,663 top ``clk`` flops, chain 20 of
-110 ``ring_clk`` flops), with ``scan_en``, ``test_mode`` and both resets held
-high and both clocks from one source (run top_route_fourth). That is the
+108 ``ring_clk`` flops), with ``scan_en``, ``test_mode`` and both resets held
+high and both clocks from one source (run ring_reset_pulse). That is the
 only condition under which shift has been checked.
 
 Rev A and rev B

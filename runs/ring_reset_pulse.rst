@@ -133,6 +133,16 @@ thread counts of ``make signoff``.
        ECO route and then rev B's top run (six threads)
      - 06:29, 4,144 s
      - SIGNOFF OPEN, 24 passing, none failing
+   * - rev B top whole run (six threads, beside the top's run)
+     - 06:42, 63 min
+     - SIGNOFF OPEN, 25 passing, none failing
+   * - own checks on the top's run (``make -k own-checks``)
+     - 06:41
+     - flat timing fails on setup and hold, scan shift passes through all
+       21 chains, 24 of 29 targets
+   * - hand-off views, all four targets
+     - 03:13, 04:21 and 05:49
+     - 40 files, each checked non-empty
 
 The top's whole run, against the top with the first repair alone:
 
@@ -175,6 +185,43 @@ The top's whole run, against the top with the first repair alone:
 The levels check also notes that the bank's whole run, kept from
 ``ring_handshake``, is older than the ring RTL files that the bank's bench
 reads. That run was not made again.
+
+Rev B's top on the new top, against rev B's top on the fourth pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``revb_sizing``
+     - ``ring_reset_pulse``
+   * - ECO size
+     - 217 added, 139 removed
+     - 199 added, 134 removed, none of rev A's moved or resized
+   * - setup at SS
+     - -280.3 ps
+     - -288.4 ps, rev A's class
+   * - output setup at SS
+     - -92.6 ps on ``axi_rready``
+     - -85.4 ps on ``axi_rready``, from ``core_rst_n``
+   * - hold at FF
+     - -25.0 ps
+     - -39.9 ps, rev A's class
+   * - slew over 320 ps at SS
+     - 58 pins, worst 400.9 ps
+     - 52 pins, worst 543.5 ps at ``req_pass[9]/D``
+   * - verdict
+     - SIGNOFF OPEN, 25 passing
+     - SIGNOFF OPEN, 25 passing
+
+The patch's inputs on register outputs now take the nearest buffered copy,
+but the core reset register still reaches ``axi_rready`` late, and the size
+only repair of the ECO leaves the patch's own nets over the slew limit.
+
+The own checks on the top's run read flat timing -287.2 ps at SS (TT and FF
+setup pass) and hold -41.2 ps at FF on 73 endpoints, scan shift through all
+21 chains (chain 20 now holds 108 ``ring_clk`` flops), and 24 of 29 targets,
+missing the bank's utilization, the flat port register arrivals (123 off the
+mean at SS) and the drop across the levels (3.07% on VDD).
 
 Not checked
 -----------
