@@ -90,8 +90,8 @@ The top's RTL and constraints changed, so the top took a new run of its whole
 chain from synthesis on the committed scripts, and rev B's top a new ECO on
 it. The bank's RTL did not change and its rev A database was kept. Rev B's
 copy of the RTL is made from every RTL file, so rev B's bank was patched and
-routed again as well, with the same result. Times are wall clock at the
-thread counts of ``make signoff``.
+routed again as well, with the same result. Times are wall clock, at the
+thread counts of ``make signoff`` unless a row gives others.
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +136,8 @@ thread counts of ``make signoff``.
    * - rev B top whole run (six threads, beside the top's run)
      - 06:42, 63 min
      - SIGNOFF OPEN, 25 passing, none failing
-   * - own checks on the top's run (``make -k own-checks``)
+   * - own checks on the top's run (``make own-checks``, which stopped at
+       the flat timing failure, then ``make -k scan-shift check-targets``)
      - 06:41
      - flat timing fails on setup and hold, scan shift passes through all
        21 chains, 24 of 29 targets
@@ -184,7 +185,10 @@ The top's whole run, against the top with the first repair alone:
 
 The levels check also notes that the bank's whole run, kept from
 ``ring_handshake``, is older than the ring RTL files that the bank's bench
-reads. That run was not made again.
+reads. The bank's run was made again after the own checks (07:10, about
+29 minutes at the bank's thread count) and is SIGNOFF OPEN with 25 passing
+and none failing, with the figures of ``bank_route_sixth``. The top's run
+was not made again on it.
 
 Rev B's top on the new top, against rev B's top on the fourth pass:
 

@@ -11,7 +11,7 @@ slot and return crossbars, the freeze logic, an eight-entry miss tracker with
 pseudo-LRU, refill and copyback line buffers, an AXI4 master to the L2 and a
 register ring on its own clock.
 
-![kowhai_lsu routed with the repaired ring handshake, before fill](runs/kowhai_lsu_route_ring.png)
+![kowhai_lsu routed with both ring handshake repairs, before fill](runs/kowhai_lsu_route_pulse.png)
 
 The documents are in `doc/`: the plan (`plan.rst`), the interface
 (`interface.rst`), the port budgets (`budgets.rst`), the protocol models
@@ -31,19 +31,23 @@ requirements and the plan alone (DR-32 to DR-43 in the review table, commit
 26d48f6): eight findings were text, now corrected in the plan, two need no
 change, and two stay open with their figures (DR-33, the miss tracker's
 report merge into its entries, and DR-43, the store buffer depth). After the
-freeze, the register ring's handshake was repaired at commit 22ae9f2: its
-core side takes only the ring reset and answers an access that it takes in
-core reset with the error bit, so that answer and access agree across a core
-reset (`runs/ring_handshake.rst`). The bank's RTL did not change. All twelve
-bench runs pass at both levels, with coverage (bank 100% of lines and
-branches, top 99.7% and 99.0%) and mutants (30 of 30 and 16 of 20 in control
-at both levels; survivors top 90, 91, 102, 106 and bank 95, 96, 100, 108,
-`runs/mutants.rst`).
+freeze, the register ring's handshake was repaired twice. At commit 22ae9f2
+its core side takes only the ring reset and answers an access that it takes
+in core reset with the error bit, so that answer and access agree across a
+core reset (`runs/ring_handshake.rst`). At commit 3b93cf9 that side's ring
+reset comes from the node's synchronized reset, with the acknowledge held
+high in it, so that a `ring_rst_n` pulse between two ring edges cannot
+repeat a write that was already taken (`runs/ring_reset_pulse.rst`). The
+bank's RTL did not change. All twelve bench runs pass at both levels, with
+coverage (bank 100% of lines and branches, top 99.7% and 99.0%) and mutants
+(30 of 30 and 16 of 20 in control at both levels; survivors top 90, 91, 102,
+106 and bank 95, 96, 100, 108, `runs/mutants.rst`).
 
 **Bank, rev A** (`runs/bank_route_sixth.rst`, commit 2cfbab1, picture
 `runs/lsu_bank_route_sixth.png`). Routed with no marker. Its whole sign-off
 run is SIGNOFF OPEN with 25 checks passing and none failing, again in this
-pass with the committed bench (`runs/top_route_fourth.rst`, commit 64f763d): setup -61.1 ps at SS (`cmd_op` into
+pass with the committed bench (`runs/top_route_fourth.rst`, commit 64f763d) and
+with both handshake repairs (`runs/ring_reset_pulse.rst`): setup -61.1 ps at SS (`cmd_op` into
 data SRAM 0), output setup -68.4 ps (`current_forward` to `res_data`, DR-17),
 hold -0.8 ps at FF on 3 scan inputs, port skew 79.6 ps against 58.8 ps, and
 the die at 27,054 um2 against the 27,000 um2 goal at the specification's 48%
@@ -56,22 +60,28 @@ routes with no marker. Its whole run is SIGNOFF OPEN with 26 checks passing
 and none failing, and its misses are rev A's: setup -61.8 ps at SS on
 `cmd_op`, output setup -68.4 ps, hold -0.9 ps at FF on 3 scan inputs, port
 skew 79.6 ps and the die goal. The patched `frz_in` cone (-150.4 ps before
-the sizing step, `runs/revb_eco_bank.rst`) is off the failing list.
+the sizing step, `runs/revb_eco_bank.rst`) is off the failing list. Rev B's copy of the RTL
+is made from every RTL file, so the handshake repair made the bank's ECO and
+its whole run again (`runs/ring_reset_pulse.rst`), with the same figures.
 
-**Top, rev A, with the repaired handshake** (`runs/ring_handshake.rst`,
-commits cfcbaa5 and 3005e0a, picture `runs/kowhai_lsu_route_ring.png`). The RTL change reaches the top
-by a new run of the whole chain from synthesis, on the same scripts, since
-the routed databases of the earlier pass were not at hand on this machine.
-It routes with no marker (63 minutes at twelve threads), and its whole
-sign-off run is SIGNOFF OPEN with 24 checks passing and none failing, the
-same items as the fourth pass: setup -289.3 ps at SS on the miss tracker's
-class (DR-33) and -7.0 ps at TT on two slot inputs, output setup -80.2 ps on
-`freeze`, hold -29.2 ps at FF on 21 endpoints, port skew 68.8 ps against
-58.8 ps, clock-pin slew 128.7 ps at TT on 7 ring counter registers of one
-leaf net, slew over 320 ps on 35 pins, static IR drop 2.31%, and the levels
-and record checks. The own checks have not yet run on it. The bank's RTL
-did not change, and the bank rebuilt on this machine gives its earlier
-figures (SIGNOFF OPEN, 25 passing, none failing; rev B 26).
+**Top, rev A, with both handshake repairs** (`runs/ring_reset_pulse.rst`,
+commit c512ed5, picture `runs/kowhai_lsu_route_pulse.png`). The RTL change reaches the top by
+a new run of the whole chain from synthesis on the committed scripts. It
+routes with no marker (4,058 s of detailed routing at twelve threads), and
+its whole sign-off run is SIGNOFF OPEN with 24 checks passing and none
+failing: setup -287.2 ps at SS on the miss tracker's class (DR-33; TT and FF
+setup pass), output setup -72.7 ps at SS on `freeze` and seven bank
+chains' `scan_out`, hold -28.2, -33.8 and
+-37.1 ps at SS, TT and FF on slot byte-enable inputs into E1, port skew
+60.0 ps against 58.8 ps on 4 registers at SS, clock-pin slew 90.4 ps at TT
+on 2 pseudo-LRU registers, slew over 320 ps on 28 pins, static IR drop 2.31%,
+and the levels and record checks. The own checks on it: flat timing -287.2 ps
+at SS (TT and FF setup pass, hold -41.2 ps at FF), scan shift through all
+21 chains, and 24 of 29 targets, missing the bank's utilization (48.1%), the
+flat port register arrivals (123 registers off the mean at SS, 107 at TT, 70
+at FF) and the drop across the levels (3.07% on VDD against 3%).
+The figures of the top with the first repair alone are in
+`runs/ring_handshake.rst`.
 
 **Top, rev A, fourth pass** (`runs/top_route_fourth.rst`, commits 64f763d and a89ec1f, picture
 `runs/kowhai_lsu_route_fourth.png`), before the handshake repair. The top is routed in detail to zero
@@ -92,30 +102,26 @@ chains, and 24 of 29 targets, missing the bank's utilization (48.1%), the
 flat port register arrivals (227 off the mean at SS) and the drop across the
 levels (3.07% on VDD against 3%).
 
-**Top, rev B, fourth pass** (`runs/revb_sizing.rst`, commits 0b2c687 and 3c83199,
-picture `runs/kowhai_lsu_revb_sized_route.png`), before the handshake
-repair. Rev B's top on the repaired top has no whole run yet
-(`runs/ring_handshake.rst`, commit 3005e0a): both patches apply to the new RTL, and its ECO route, ended twice for lack of
-memory, routes alone with no marker (flow's extraction: setup -289.3 ps at
-SS, rev A's class, hold -28.9 ps at FF, slew up to 396.3 ps on the patch's
-pins; see the record).
-The ECO on the fourth-pass top adds 217 cells and removes 139 (0.36% against
-1%, no new register, none of rev A's cells moved or resized), with a patch
-proved against rev B's netlist, sizes the patch's own cells and routes with
-no marker (46 minutes at eight threads). Its whole sign-off run is SIGNOFF
-OPEN with 25 checks passing and none failing (was SIGNOFF FAIL with 24 in
-`runs/revb_eco_top.rst`): setup -280.3 ps at SS is rev A's miss tracker
-class again (the unsized patch read -472.5 ps), and hold, port skew and IR
-drop are rev A's. Its own misses: the patch ties four new cells to the core
-reset register's unbuffered output, which slows the reset fan-out (output
-setup -92.6 ps on `axi_rready`), slew up to 400.9 ps on 58 of the patch's
-pins, which sizing alone does not mend, and clock-pin slew 0.07 ps over the
-limit at TT on one register.
+**Top, rev B** (`runs/ring_reset_pulse.rst`, commit c512ed5). Both patches apply to the RTL
+with both handshake repairs, and the ECO on rev A's new top adds 199 cells
+and removes 134 (199 changed against the goal of 538, no new register, none
+of rev A's cells moved or resized), with a patch proved against rev B's
+netlist, and routes with no marker. Its whole sign-off run is SIGNOFF OPEN
+with 25 checks passing and none failing. Setup -288.4 ps at SS, hold, port
+skew, clock-pin slew and IR drop are rev A's. Its own misses: the patch's
+loads on the core reset register's output set output setup -85.4 ps on
+`axi_rready`, though they now take the nearest buffered copy of that net,
+and the patch's nets keep slew up to 543.5 ps, which the size-only repair
+does not mend. On the fourth-pass top the same ECO added 217 cells and
+removed 139 (`runs/revb_sizing.rst`).
 
 **Hand-off views.** `make handoff` builds and checks the ten files of each
-level and revision; each of the four targets has run (43 s to 413 s each),
-rev B's on its ECO databases from before the sizing step, all before the
-handshake repair. They have not been built on the repaired top.
+level and revision. All four targets ran on the databases of
+`runs/ring_reset_pulse.rst`: the banks' beside the top's route, the top's
+(about 8 minutes) beside rev B's ECO route, and rev B's top (about 6 minutes)
+beside both top whole runs. All 40 files were checked non-empty by the
+targets. `make handoff` has not run in one invocation from an empty build
+folder.
 
 **Release bars.** `signoff run --release` on both bank revisions ends
 SIGNOFF FAIL on exactly the items that their whole runs list as open (slack,
@@ -124,13 +130,14 @@ not made, since its whole runs already fail or stand open on checks that the
 release bars fail.
 
 **Not done.** `make signoff` builds and signs off both revisions of both
-levels with pinned thread counts. On this machine every stage was built
-from an empty build folder: the bank by its own make targets, then `make
-signoff` through the top's whole run (`runs/ring_handshake.rst`), but rev
-B's top route ran out of memory beside the top's whole run as the target
-then scheduled it, and again beside the own checks. The steps after the
-top's route now run one after another, and that schedule has not yet run
-to the end, so the timeline of one invocation and release 1.0 are open.
+levels with pinned thread counts, but it has not run to the end in one
+invocation from an empty build folder, so its timeline and release 1.0 are
+open. The stages of the current databases were run from their own make
+targets, with the top's whole run and the own checks started by hand, as
+`runs/ring_reset_pulse.rst` lists. Rev B's top routes in about 31 GB, so the
+target runs the steps after the top's route one after another. In this pass
+a top whole run beside that route was again ended by the kernel for lack of
+memory.
 
 Closed:
 
@@ -152,7 +159,7 @@ Closed:
   routing with the patch's own cells sized, whole sign-off runs of both
   (SIGNOFF OPEN, none failing), and the ECO size check
   (`eco/eco_compare.py`, shown failing on a bad input);
-- CI within its 20-minute aim (799 s on a clean clone of commit cfcbaa5);
+- CI within its 20-minute aim (732 s on a clean clone of commit c512ed5);
 - content-based rebuilds for rev A's and rev B's stages.
 
 Open (each a row in `signoff/pending`):
@@ -178,12 +185,11 @@ Open (each a row in `signoff/pending`):
   stages (the stamps follow content but carry the date of the last change),
   and a remade finish stage did not refresh `final.odb` in the same
   invocation;
-- rev B at the top on the repaired top: its whole run (`revb_signoff`);
-  the patch's new loads on register outputs now take the nearest buffered
-  copy (commit 599b585), which is not yet measured, and its nets' slew,
-  which the size-only repair leaves;
-- the own checks on the repaired top, and its clock-pin slew on one leaf
-  net of the ring counters;
+- rev B's top: its output setup on `axi_rready` from the core reset
+  register and the slew of the patch's nets;
+- the top's clock-pin slew on one pseudo-LRU leaf net, its slew over the
+  limit on 28 pins and its hold at every corner, with no repair after
+  routing in the chain;
 - `make signoff` from an empty build folder within about five and a half
   hours, and release 1.0.
 
@@ -204,20 +210,20 @@ that holds that record.
 | coverage | 90% of lines and branches | frozen RTL: bank 100% and 100%, top 99.7% and 98.8% | `signoff --only coverage`, 598a339 |
 | mutants | 85% of 30, 70% of 20 in control | frozen RTL: bank 30/30 and 16/20 (survivors 95, 96, 100, 108), top 28/30 and 16/20 (survivors 14, 19, 90, 91, 102, 106); top 30/30 and 16/20 at 8eac7ce and again with the tag change at 861794c (survivors 90, 91, 102, 106; coverage 99.7% and 98.8%) | `mutants`, 598a339 and 8eac7ce |
 | cells a bank | about 22,000 | 22,118 synthesized; 32,279 placed with taps, buffers and the clock tree (`bank_route_sixth`, 2cfbab1) | sign-off's size figure |
-| cells at the top | about 18,000 (41,000 in the corrected plan, see below) | 46,283 synthesized at the third freeze; 60,792 placed with taps, buffers and the clock tree (`top_route_fourth`, 64f763d) | sign-off's size figure |
+| cells at the top | about 18,000 (41,000 in the corrected plan, see below) | 46,150 synthesized with both ring handshake repairs, 61,045 in the routed database before fill with taps, buffers and the clock tree (`ring_reset_pulse`, c512ed5); 46,283 synthesized at the third freeze | sign-off's size figure |
 | cells in all | about 106,000 (4 x 22,000 + 18,000); 129,000 with the top's corrected size | 134,755 synthesized (4 x 22,118 + 46,283); 189,908 placed (4 x 32,279 + 60,792), the difference being taps, port, hold and repair buffers and the clock trees | `bank_route_sixth`, `top_route_fourth` |
 | SLVT share | at most 35% a level | bank 10.8%, top 15.9% (synthesis); bank 9.0%, top 9.3% (routed) | `bank_depth24`, `top_placement_depth24`; `make_signoff_first`, d6b2f48 |
 | partition utilization | 48% | frozen RTL: 48.1% routed in the sixth pass (48.4% in the fifth, 48.2% in the fourth), die 27,054 um2 against the 27,000 um2 goal; first freeze 48.1% | `bank_route_sixth`, 2cfbab1; `bank_route_fifth`, 6f0dfbb; `bank_route_fourth`, 1f2b4c9; `bank_route_third`, 42baa6f |
 | channels between partitions | at most 8 um | 4.32 um | `scripts/check_floorplan.py` on the top |
 | global-route overflow | none | bank 0, top 0 at placement | `bank_depth24`; `top_placement_depth24` run 4 and `top_route_guard`, 4f110b7 |
-| rev B cells per ECO | at most 1% of the level | bank 39 added and 34 removed of 32,287 (0.12%) on the sixth-pass bank (`revb_eco_bank`, 68a2886); top, patch stage on the fourth-pass top: 217 added and 139 removed, proved (`revb_eco_top`, 51a7186), routed with no marker, 217 added and 139 removed of 60,800 (0.36%) | `revb_eco_bank`, `revb_eco_top` |
-| static IR drop | 1.0% bank, 2.0% top, 3% across the levels | bank 0.76% VDD, 0.62% VSS (`bank_route_sixth`, 2cfbab1); top 2.31% VDD at `u_bank3`, VSS within 2.0% (`top_route_fourth`, 64f763d; 3.96% in `top_route_second`) | `bank_route_sixth`; `top_route_fourth` |
-| routing layers | M1 to M6 bank, M1 to M7 top | bank routed on M2 to M6 and top on M2 to M7, both with no router marker; routing, DRC and LVS pass at both levels | `bank_route_sixth`, 2cfbab1; `top_route_fourth`, 64f763d |
+| rev B cells per ECO | at most 1% of the level | bank 41 added and 34 removed, none of rev A's moved or resized, sized (`ring_reset_pulse`, c512ed5, as in `revb_sizing`); top 199 added and 134 removed on the top with both handshake repairs, 199 against the goal of 538, patch proved (`ring_reset_pulse`, c512ed5); 217 added and 139 removed on the fourth-pass top (`revb_eco_top`, 51a7186) | `ring_reset_pulse`, `revb_eco_top` |
+| static IR drop | 1.0% bank, 2.0% top, 3% across the levels | bank 0.76% VDD, 0.62% VSS (`bank_route_sixth`, 2cfbab1); top 2.31% VDD at `u_bank3`, VSS within 2.0% (`ring_reset_pulse`, c512ed5; 3.96% in `top_route_second`); 3.07% VDD across the levels (own check) | `bank_route_sixth`; `ring_reset_pulse` |
+| routing layers | M1 to M6 bank, M1 to M7 top | bank routed on M2 to M6 and top on M2 to M7, both with no router marker; routing, DRC and LVS pass at both levels | `bank_route_sixth`, 2cfbab1; `ring_reset_pulse`, c512ed5 |
 | bank setup and hold after routing | no negative slack at SS, TT, FF | frozen RTL, sixth pass: setup -61.1 ps at SS, output setup -68.4 ps, hold -0.8 ps (FF) (`bank_route_sixth`, 2cfbab1); fifth pass: -95.2, -30.8 and -4.6 ps (`bank_route_fifth`, 6f0dfbb); fourth pass: -65.3, -58.2 and -9.7 ps; first freeze: -108.4, -54.5 and -7.5 ps | `bank_route_fourth`, 1f2b4c9; `bank_route_third`, 42baa6f |
-| clock-pin slew at TT | at most 60 ps | bank 53.3 ps (`bank_route_sixth`, 2cfbab1); top within the limit (`top_route_fourth`, 64f763d; 117.2 ps on 75 pins in `top_route_second`) | `bank_route_sixth`; `top_route_fourth` |
-| top setup and hold after routing | no negative slack at SS, TT, FF | setup -279.2 ps at SS (1,637 of 18,854 endpoints), TT and FF pass; output setup -86.5 ps; hold -13.4 / -12.3 / -21.6 ps at SS / TT / FF on slot inputs (`top_route_fourth`, 64f763d); first freeze: setup -226.6 ps, hold -58.6 ps | `top_route_fourth`; `top_route_second`, d6b2f48 |
-| port register skew | 58.8 ps from the mean | bank 79.6 ps at SS, 34 of 4,837 registers over (`bank_route_sixth`, 2cfbab1); top 90.1 ps at SS, 25 of 1,751 over (`top_route_fourth`, 64f763d; 105.7 ps at the first freeze) | `bank_route_sixth`; `top_route_fourth` |
-| whole sign-off | SIGNOFF PASS at both levels | bank SIGNOFF OPEN, 25 checks passing and none failing (`bank_route_sixth`, 2cfbab1, and again in `top_route_fourth`); rev B bank SIGNOFF OPEN with 26 passing and none failing (`revb_eco_bank`, 68a2886); top SIGNOFF OPEN with 24 passing and none failing (`top_route_fourth`, 64f763d); rev B top SIGNOFF FAIL with 24 passing (`revb_eco_top`, 4b70e4f) | `bank_route_sixth`; `revb_eco_bank`; `top_route_fourth`; `revb_eco_top` |
+| clock-pin slew at TT | at most 60 ps | bank 53.3 ps (`bank_route_sixth`, 2cfbab1); top 90.4 ps on 2 pseudo-LRU registers of one leaf (`ring_reset_pulse`, c512ed5; within the limit in `top_route_fourth`) | `bank_route_sixth`; `ring_reset_pulse` |
+| top setup and hold after routing | no negative slack at SS, TT, FF | setup -287.2 ps at SS (1,596 of 18,874 endpoints), TT and FF pass; output setup -72.7 ps; hold -28.2 / -33.8 / -37.1 ps at SS / TT / FF on slot byte-enable inputs (`ring_reset_pulse`, c512ed5); fourth pass: setup -279.2 ps, hold -21.6 ps at FF (`top_route_fourth`, 64f763d) | `ring_reset_pulse`; `top_route_fourth` |
+| port register skew | 58.8 ps from the mean | bank 79.6 ps at SS, 34 of 4,837 registers over (`bank_route_sixth`, 2cfbab1); top 60.0 ps at SS, 4 of 1,750 over, TT and FF within (`ring_reset_pulse`, c512ed5; 90.1 ps in `top_route_fourth`, 105.7 ps at the first freeze) | `bank_route_sixth`; `ring_reset_pulse` |
+| whole sign-off | SIGNOFF PASS at both levels | bank SIGNOFF OPEN, 25 checks passing and none failing (`bank_route_sixth`, 2cfbab1, and again in `ring_reset_pulse`); rev B bank SIGNOFF OPEN with 26 passing and none failing, top SIGNOFF OPEN with 24 passing and none failing, rev B top SIGNOFF OPEN with 25 passing and none failing (`ring_reset_pulse`, c512ed5) | `bank_route_sixth`; `ring_reset_pulse` |
 
 The top is over its planned size. Its eight 128-bit lane rotates (store data at
 E2, load data at E7) and the exact pseudo-LRU, which takes four hit updates a
