@@ -706,6 +706,60 @@ timing model and are estimates.
      - 0
      - 0 router
      - 7,745 (73.9%)
+   * - ``ring_reset_pulse``, rev B bank again on the new RTL copy, whole sign-off
+     - lsu_bank rev B
+     - GDS, whole sign-off (SIGNOFF OPEN, 26 passing, none failing)
+     - -68.4
+     - not reported
+     - -0.9 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 4,950 (48.1%)
+   * - ``ring_reset_pulse``, top with both handshake repairs, flow's extraction
+     - kowhai_lsu
+     - GDS (new run from synthesis, detailed route to zero markers, 4,058 s at twelve threads)
+     - -287.2
+     - -117,504
+     - -37.9 (FF)
+     - 0
+     - 0 router
+     - not read
+   * - ``ring_reset_pulse``, top whole sign-off
+     - kowhai_lsu
+     - GDS, whole sign-off (SIGNOFF OPEN, 24 passing, none failing)
+     - -287.2
+     - -117,100
+     - -37.1 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 7,678 (74.0%)
+   * - ``ring_reset_pulse``, rev B top ECO on the new top, flow's extraction
+     - kowhai_lsu rev B
+     - GDS (ECO route to zero markers, 3,899 s at eight threads)
+     - -288.4
+     - -122,882
+     - -38.3 (FF)
+     - 0
+     - 0 router
+     - not read
+   * - ``ring_reset_pulse``, rev B top whole sign-off
+     - kowhai_lsu rev B
+     - GDS, whole sign-off (SIGNOFF OPEN, 25 passing, none failing)
+     - -288.4
+     - -122,600
+     - -39.9 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 7,686 (74.0%)
+   * - ``ring_reset_pulse``, bank whole sign-off again on the new RTL
+     - lsu_bank
+     - GDS, whole sign-off (SIGNOFF OPEN, 25 passing, none failing)
+     - -68.4
+     - not reported
+     - -0.8 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 4,950 (48.1%)
 
 The two scratch global routes started from the second pass's clock-tree
 database and were not drawn; each global route ended with no overflow
@@ -738,3 +792,5 @@ its rev B ECO (fill included) in ``kowhai_lsu_revb_route.png``. The rev B top wi
 patch of ``revb_sizing`` is drawn in ``kowhai_lsu_revb_sized_route.png``
 (fill included), and the routed top of ``ring_handshake`` (before fill) in
 ``kowhai_lsu_route_ring.png``.
+The routed top of ``ring_reset_pulse`` (before fill) is drawn in
+``kowhai_lsu_route_pulse.png``.
