@@ -186,10 +186,16 @@ Open (each a row in `signoff/pending`):
   and a remade finish stage did not refresh `final.odb` in the same
   invocation;
 - rev B's top: its output setup on `axi_rready` from the core reset
-  register and the slew of the patch's nets;
+  register and the slew of the patch's nets (`runs/ring_reset_pulse.rst`,
+  commit c512ed5);
 - the top's clock-pin slew on one pseudo-LRU leaf net, its slew over the
-  limit on 28 pins and its hold at every corner, with no repair after
-  routing in the chain;
+  limit on 28 pins, its hold at every corner, its static IR drop and the
+  own checks' flat timing, port register arrivals and drop across the
+  levels, with no repair after routing in the chain (same run);
+- the limits of the ring reset tests: the node's wait for a high
+  acknowledge is reached by no run, and the pulse test measures the bundle
+  counting delay itself and runs at one `ring_clk` period (`ring_reset_test`);
+- the hand-off views from `make handoff` in one invocation (`handoff_views`);
 - `make signoff` from an empty build folder within about five and a half
   hours, and release 1.0.
 
