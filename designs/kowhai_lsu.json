@@ -50,7 +50,7 @@
       "+test=copyback",
       "+test=drain",
       "+test=reset_core",
-      "+test=ring,reset_ring,ring_core_reset,ring_reset_pulse",
+      "+test=ring,reset_ring,ring_core_reset,ring_reset_pulse,ring_slow_clk",
       "+test=revb"
     ]
   },

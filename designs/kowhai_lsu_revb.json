@@ -50,7 +50,7 @@
       "+test=copyback +rev=b",
       "+test=drain +rev=b",
       "+test=reset_core +rev=b",
-      "+test=ring,reset_ring,ring_core_reset,ring_reset_pulse +rev=b",
+      "+test=ring,reset_ring,ring_core_reset,ring_reset_pulse,ring_slow_clk +rev=b",
       "+test=revb +rev=b"
     ]
   },

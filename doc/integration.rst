@@ -370,7 +370,8 @@ Both clocks are constrained with 35 ps of setup and 8 ps of hold uncertainty
 and a 5% derate early and late. The period of 1,176.5 ps is the constraints'
 rounding of 1,176.47 ps. The signals that cross between the two clocks pass
 two-flop synchronizers inside the block, and the block needs no phase
-relation between them.
+relation between them. Around a ring reset, ``clk`` must run with a period
+of at most four ``ring_clk`` periods (see "Resets").
 
 Port delays count from the mean clock arrival at the block's registers,
 not from the ``clk`` pin. Your registers that launch into the block or
@@ -651,6 +652,16 @@ sent for it. This holds for a pulse that holds no rising edge of
 running. The ring port samples its first flit at the third rising edge of
 ``ring_clk`` after the release and drops flits until it first sees
 ``ring_in_valid`` low.
+
+From the fall of ``ring_rst_n`` until the first register access after it,
+``clk`` must run with a period of at most four ``ring_clk`` periods (40 ns
+at 100 MHz). The handshake's core side sets its acknowledge at its first
+``clk`` edge in the ring reset, and the node first reads the acknowledge for
+a new request as sampled at the sixth ``ring_clk`` edge after the fall or
+later. The limit leaves one ``ring_clk`` period for the acknowledge to reach
+the node's synchronizer. With a slower ``clk``, the node can raise its first
+request before the acknowledge is set and take the reset value as its
+answer, so the access is answered without the error bit and not done.
 
 Both reset ports are bounded by one core period from the pin to the
 registers, with no hold check. You can therefore drive them from either

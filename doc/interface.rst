@@ -310,6 +310,12 @@ registers as they are. A write that the core domain has already taken still
 takes place, and no response is sent for it. ``ring_out_valid`` is low from
 the first rising edge of ``ring_clk`` in reset. The cache keeps running.
 
+A ring reset needs a running ``clk``. From the fall of ``ring_rst_n`` until
+the first register access after it, the period of ``clk`` must be at most
+four ``ring_clk`` periods (40 ns with ``ring_clk`` at 100 MHz), at any phase
+of the two clocks. With a slower ``clk``, the first access after the reset
+can be answered without the error bit although it was not done.
+
 Hold ``rst_n`` low at one rising edge of ``clk`` at least, which is one
 cycle. The core domain then takes the reset at two or more rising edges,
 and each bank, which registers the reset before use, at as many edges one

@@ -560,8 +560,12 @@ that it takes in core reset with the error bit, and the node waits for that
 answer alone. Its ring reset comes from the node's synchronized reset through
 a third synchronizer on ``clk``, so it lasts until after the ``ring_clk``
 edge at which the node drops its request, also for a ``ring_rst_n`` pulse
-that holds no such edge. The acknowledge is held high in that reset, so the
-node raises no request until the core side has left it. An access is
+that holds no such edge. The acknowledge is set at the first ``clk`` edge of
+that reset. The node first reads it for a new request as sampled at the
+sixth ``ring_clk`` edge after the reset asserts or later, so with a ``clk``
+period of at most four ``ring_clk`` periods, the limit given in the
+interface, the node raises no request until the core side has left the
+reset. An access is
 therefore taken only from a request raised after both sides left the reset.
 
 Each bank registers its ``rst_n`` at the pin before use, in 13 copies kept

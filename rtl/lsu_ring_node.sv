@@ -100,11 +100,12 @@ module lsu_ring_node (
 
     // Step the access
     // The core side answers every access, in core reset too, so the node
-    // waits for the acknowledge alone. The core side holds the acknowledge
-    // high in its own ring reset, which ends after this node's, so HOLD
-    // raises the request only once that side is out of reset. The acknowledge
-    // synchronizer reads low for two cycles after a ring reset, and a request
-    // frame takes three cycles to arrive, so HOLD sees the true level.
+    // waits for the acknowledge alone. The core side sets the acknowledge at
+    // its first clk edge in its own ring reset, which ends after this node's.
+    // HOLD first reads the acknowledge as sampled at the sixth ring_clk edge
+    // after the reset asserts or later, and clk may be at most four ring_clk
+    // periods long, so HOLD raises the request only once that side is out of
+    // reset.
     always_ff @(posedge ring_clk) begin
         if (!ring_rst_n) begin
             state   <= IDLE;

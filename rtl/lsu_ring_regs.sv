@@ -67,8 +67,10 @@ module lsu_ring_regs (
     assign clear         = write_control && reg_wdata[1];
 
     // Acknowledge until the request falls
-    // The acknowledge is high in the ring reset, so the node raises no request
-    // until this side has left the reset.
+    // The acknowledge is set at the first clk edge in the ring reset. The node
+    // cannot sample it for a request until five ring_clk periods after the
+    // reset asserts, so with clk no slower than a quarter of ring_clk it
+    // raises no request until this side has left the reset.
     always_ff @(posedge clk) begin
         if (!ring_rst_n)
             reg_ack <= 1'b1;

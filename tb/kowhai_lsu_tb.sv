@@ -3283,6 +3283,257 @@ module kowhai_lsu_tb;
     $display("ring_reset_pulse: %0d cases, %0d BUNDLES wrong, %0d write responses", total_cases, total_wrong, total_responses);
   endtask
 
+  // Ring reset at a slow clk
+  // The core side of the handshake sets its acknowledge only at its first clk edge in the ring
+  // reset, and the node can raise a request from the eighth ring_clk edge after the fall, so
+  // clk must run at four ring_clk periods or faster until the first access after the reset.
+  realtime     ring_rise_last = 0;
+  int          ring_rises = 0;
+  int          scratch_flit = 0;
+  int          scratch_write_answers = 0;
+  int          scratch_read_answers = 0;
+  logic [31:0] scratch_now = '0;
+  int          slow_shown = 0;
+
+  // Record the rising edges of ring_clk
+  always @(posedge ring_clk) begin
+    ring_rise_last = $realtime;
+    ring_rises++;
+  end
+
+  // Count SCRATCH responses on the ring output, with or without the error bit
+  always @(posedge ring_clk) begin
+    if (!ring_out_valid) begin
+      scratch_flit = 0;
+    end else begin
+      if (scratch_flit == 0 && (ring_out_data & 16'hBFFF) == 16'hA101)
+        scratch_write_answers++;
+      if (scratch_flit == 0 && (ring_out_data & 16'hBFFF) == 16'h8101)
+        scratch_read_answers++;
+      scratch_flit = scratch_flit == 2 ? 0 : scratch_flit + 1;
+    end
+  end
+
+  // Give the time since the last rising edge of ring_clk
+  function automatic real ring_phase(input realtime at);
+    real since;
+    since = at - ring_rise_last;
+    return since - RING_PERIOD_NS * $floor(since / RING_PERIOD_NS);
+  endfunction
+
+  // Pull ring_rst_n low for width ns, delay ns after a rising edge of clk and phase ns after a
+  // rising edge of ring_clk
+  task automatic slow_clk_pulse(input real phase, input real delay, input real width,
+                                output real fall_phase, output real fall_delay, output int spanned);
+    real period;
+    real shift;
+    int rises;
+
+    // Stretch one high phase of clk to bring its next rising edge to the phase
+    // A clk period that is a multiple of the ring_clk period keeps its phase otherwise. The
+    // stretch ends at the falling edge of clk before the one rising edge that precedes the fall
+    // of ring_rst_n, with no access pending, so clk runs at its set period over the whole span
+    // from the fall to the first access after it. The clock generator reads period_ns as each
+    // half period starts, so period_ns is changed in the middle of the half period before.
+    period = period_ns;
+    @(negedge clk);
+    #(period / 4.0);
+    shift = phase - delay - ring_phase(clk_rise_last + period) - period;
+    shift = shift - RING_PERIOD_NS * $floor(shift / RING_PERIOD_NS);
+    period_ns = period + 2.0 * shift;
+    @(posedge clk);
+    #(period / 4.0);
+    period_ns = period;
+
+    // Pulse ring_rst_n
+    @(posedge clk);
+    #(delay);
+    fall_phase = ring_phase($realtime);
+    fall_delay = $realtime - clk_rise_last;
+    rises = ring_rises;
+    ring_rst_n = 1'b0;
+    #(width);
+    ring_rst_n = 1'b1;
+    spanned = ring_rises - rises;
+  endtask
+
+  // Access SCRATCH with its header sampled at the fourth ring_clk edge after a ring reset pulse.
+  // A read first reads ID, so that a read answered without being done returns the ID value.
+  task automatic slow_clk_case(input logic write, input real phase, input real delay, input real width,
+                               input logic [31:0] value, output logic wrong, output real fall_phase,
+                               output int spanned);
+    logic [31:0] result;
+    logic [31:0] readback;
+    logic [31:0] id;
+    logic [31:0] expected;
+    logic [15:0] header;
+    logic [5:0]  valid_seen;
+    logic [15:0] data_seen [6];
+    logic error;
+    logic answered;
+    logic read_error;
+    logic read_answered;
+    real fall_delay;
+    int write_answers;
+    int read_answers;
+    string kind;
+    string outcome;
+
+    header = {2'b00, write, 5'd1, 8'h01};
+    expected = write ? value : scratch_now;
+    kind = write ? "write" : "read";
+
+    // Leave ID as the last read data
+    if (!write) begin
+      u_ring.access(1'b0, 8'h00, 32'd0, id, error, answered);
+      if (!answered || error || id != 32'h4B4C_0001)
+        fail($sformatf("ring_slow_clk: read of ID without a reset: answered %0d, error bit %0d, data %h", answered, error, id));
+    end
+
+    // Let the acknowledge of the last access fall
+    wait_cycles(4);
+    if (freeze || u_ref.sweep_done == 0 || u_ring.own_outstanding)
+      fail("ring_slow_clk: block frozen, in its tag sweep or with an access in flight before the ring reset");
+
+    // Pulse the reset, then send the access and sample the node's input at ring edges 1 to 6
+    // after the release. The input is steady between rising edges of ring_clk.
+    slow_clk_pulse(phase, delay, width, fall_phase, fall_delay, spanned);
+    write_answers = scratch_write_answers;
+    read_answers = scratch_read_answers;
+    fork
+      u_ring.access(write, 8'h01, value, result, error, answered);
+      begin
+        valid_seen[0] = ring_in_valid;
+        data_seen[0] = ring_in_data;
+        for (int k = 1; k < 6; k++) begin
+          @(posedge ring_clk);
+          #(RING_PERIOD_NS / 2.0);
+          valid_seen[k] = ring_in_valid;
+          data_seen[k] = ring_in_data;
+        end
+      end
+    join
+
+    // Read SCRATCH back after a write
+    read_answered = 1'b1;
+    read_error = 1'b0;
+    readback = expected;
+    if (write) begin
+      wait_cycles(4);
+      u_ring.access(1'b0, 8'h01, 32'd0, readback, read_error, read_answered);
+      if (read_answered && !read_error)
+        scratch_now = readback;
+    end
+
+    // Wait out a second response
+    repeat (8)
+      @(posedge ring_clk);
+    wait_cycles(4);
+
+    // Check the stimulus
+    if (fall_delay < 0.099 || fall_delay > 0.601 || fall_phase < phase - 0.01 || fall_phase > phase + 0.01)
+      fail($sformatf("ring_slow_clk: ring_rst_n fell %0.3f ns after a clk edge and %0.3f ns after a ring_clk edge, expected %0.3f and %0.3f ns",
+                     fall_delay, fall_phase, delay, phase));
+    if (valid_seen != 6'b111000 || data_seen[3] != header || (write && {data_seen[4], data_seen[5]} != value))
+      fail($sformatf("ring_slow_clk: ring_in_valid %b at ring edges 6 to 1 after the release, header %h, expected 111000 and %h",
+                     valid_seen, data_seen[3], header));
+
+    // Check the response and the register
+    wrong = !answered || error || result != expected || !read_answered || read_error || readback != expected
+            || scratch_write_answers - write_answers != int'(write) || scratch_read_answers - read_answers != 1;
+    if (wrong && slow_shown < 4) begin
+      slow_shown++;
+      outcome = write ? $sformatf(", SCRATCH then read %h (error bit %0d)", readback, read_error) : "";
+      $display("ring_slow_clk: clk %0.4f ns, %s of SCRATCH, ring_rst_n low %0.2f ns from %0.2f ns after a ring_clk edge and %0.2f ns after a clk edge: answered %0d, error bit %0d, data %h, expected %h, %0d write and %0d read responses%s",
+               period_ns, kind, width, fall_phase, fall_delay, answered, error, result, expected,
+               scratch_write_answers - write_answers, scratch_read_answers - read_answers, outcome);
+    end
+  endtask
+
+  task automatic test_ring_slow_clk();
+    real nominal;
+    real forced;
+    real periods [$];
+    real phases [12];
+    real widths [4];
+    real delay;
+    real fall_phase;
+    real phase_low;
+    real phase_high;
+    logic [31:0] value;
+    logic error;
+    logic answered;
+    logic wrong;
+    int spanned;
+    int spanned_low;
+    int spanned_high;
+    int cases;
+    int writes_wrong;
+    int reads_wrong;
+    int total_cases;
+    int total_wrong;
+
+    $display("ring_slow_clk: SCRATCH written and read with the header at the fourth ring_clk edge after a ring_rst_n pulse, clk at most four ring_clk periods");
+    nominal = period_ns;
+    if ($value$plusargs("ring_slow_clk_ns=%f", forced))
+      periods = '{forced};
+    else
+      periods = '{40.0, 33.3};
+
+    // Fall at every ns of the ring_clk period and twice within 0.6 ns of a ring_clk edge
+    for (int i = 0; i < 10; i++)
+      phases[i] = 0.25 + i;
+    phases[10] = 9.45;
+    phases[11] = 9.6;
+    widths = '{0.3, 3.0, 12.0, 25.0};
+    total_cases = 0;
+    total_wrong = 0;
+
+    foreach (periods[p]) begin
+      period_ns = periods[p];
+      wait_cycles(4);
+      u_ring.access(1'b0, 8'h01, 32'd0, scratch_now, error, answered);
+      if (!answered || error)
+        fail($sformatf("ring_slow_clk: read of SCRATCH without a reset: answered %0d, error bit %0d", answered, error));
+      cases = 0;
+      writes_wrong = 0;
+      reads_wrong = 0;
+      phase_low = RING_PERIOD_NS;
+      phase_high = 0.0;
+      spanned_low = 99;
+      spanned_high = 0;
+
+      // Write, then read, after the same pulse
+      // The narrowest pulse falls 0.1 ns after a clk edge, which leaves the longest wait for the
+      // first clk edge in the reset. The others spread over 0.1 to 0.6 ns.
+      foreach (phases[i])
+        foreach (widths[w]) begin
+          delay = w == 0 ? 0.1 : 0.1 + 0.1 * ((i + w) % 6);
+          value = {8'h5C, 8'(p), 8'(i), 8'(w)};
+          slow_clk_case(1'b1, phases[i], delay, widths[w], value, wrong, fall_phase, spanned);
+          writes_wrong += int'(wrong);
+          phase_low = fall_phase < phase_low ? fall_phase : phase_low;
+          phase_high = fall_phase > phase_high ? fall_phase : phase_high;
+          spanned_low = spanned < spanned_low ? spanned : spanned_low;
+          spanned_high = spanned > spanned_high ? spanned : spanned_high;
+          slow_clk_case(1'b0, phases[i], delay, widths[w], 32'd0, wrong, fall_phase, spanned);
+          reads_wrong += int'(wrong);
+          cases += 2;
+        end
+      $display("ring_slow_clk: clk %0.4f ns, %0d cases, ring_rst_n low 0.3 to 25 ns over %0d to %0d ring_clk edges from %0.2f to %0.2f ns after a ring_clk edge, %0d writes wrong, %0d reads wrong",
+               period_ns, cases, spanned_low, spanned_high, phase_low, phase_high, writes_wrong, reads_wrong);
+      total_cases += cases;
+      total_wrong += writes_wrong + reads_wrong;
+    end
+    period_ns = nominal;
+    wait_cycles(4);
+
+    if (total_wrong > 0)
+      fail($sformatf("ring_slow_clk: %0d of %0d SCRATCH accesses after a ring reset at a slow clk answered wrongly or not done",
+                     total_wrong, total_cases));
+    $display("ring_slow_clk: %0d cases, %0d wrong", total_cases, total_wrong);
+  endtask
+
   // Register ring
   longint counter_base [6];
   longint counter_value [6];
@@ -3462,6 +3713,7 @@ module kowhai_lsu_tb;
       "ring": test_ring();
       "ring_core_reset": test_ring_core_reset();
       "ring_reset_pulse": test_ring_reset_pulse();
+      "ring_slow_clk": test_ring_slow_clk();
       "service": test_service();
       "revb": test_revb();
       default: fail($sformatf("unknown test %s", name));
