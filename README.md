@@ -35,9 +35,14 @@ freeze, the register ring's handshake was repaired twice. At commit 22ae9f2
 its core side takes only the ring reset and answers an access that it takes
 in core reset with the error bit, so that answer and access agree across a
 core reset (`runs/ring_handshake.rst`). At commit 3b93cf9 that side's ring
-reset comes from the node's synchronized reset, with the acknowledge held
-high in it, so that a `ring_rst_n` pulse between two ring edges cannot
-repeat a write that was already taken (`runs/ring_reset_pulse.rst`). The
+reset comes from the node's synchronized reset, with the acknowledge set at
+its first `clk` edge, so that a `ring_rst_n` pulse between two ring edges
+cannot repeat a write that was already taken (`runs/ring_reset_pulse.rst`).
+The interface now states that a ring reset needs a `clk` period of at most
+four `ring_clk` periods (40 ns), since with a `clk` slower than about
+50 ns the first access after a ring reset can be answered and not done
+(`runs/ring_slow_clk.rst`, commit 811f7cb). Only comments changed in the RTL
+for it, and both tops synthesize to the same netlists as before. The
 bank's RTL did not change. All twelve bench runs pass at both levels, with
 coverage (bank 100% of lines and branches, top 99.7% and 99.0%) and mutants
 (30 of 30 and 16 of 20 in control at both levels; survivors top 90, 91, 102,
@@ -192,9 +197,10 @@ Open (each a row in `signoff/pending`):
   limit on 28 pins, its hold at every corner, its static IR drop and the
   own checks' flat timing, port register arrivals and drop across the
   levels, with no repair after routing in the chain (same run);
-- the limits of the ring reset tests: the node's wait for a high
-  acknowledge is reached by no run, and the pulse test measures the bundle
-  counting delay itself and runs at one `ring_clk` period (`ring_reset_test`);
+- the limits of the ring reset tests: the slow-clock test passes any `clk`
+  up to 50.4 ns, so it would not see the limit loosened, and the pulse test
+  measures the bundle counting delay itself and runs at one `ring_clk`
+  period (`ring_reset_test`);
 - the hand-off views from `make handoff` in one invocation (`handoff_views`);
 - `make signoff` from an empty build folder within about five and a half
   hours, and release 1.0.
