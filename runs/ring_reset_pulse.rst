@@ -26,7 +26,8 @@ asserts with it and releases two ``clk`` edges after it, so the core side is
 in reset over the ``ring_clk`` edge at which the node drops its request. Its
 acknowledge is held high in that reset, so the node, which raises a request
 only with the acknowledge low, raises none until the core side has left the
-reset, at any ratio of the two clocks. An access is therefore taken only from
+reset, at any ``clk`` period of at most four ``ring_clk`` periods
+(``runs/ring_slow_clk.rst``). An access is therefore taken only from
 a request raised after both sides left the reset.
 
 The new path from the node's reset register on ``ring_clk`` to the

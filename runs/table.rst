@@ -760,6 +760,33 @@ timing model and are estimates.
      - 0
      - 0 router, 0 deck
      - 4,950 (48.1%)
+   * - ``ring_slow_clk``, bank whole sign-off again with the slow-clock test
+     - lsu_bank
+     - GDS, whole sign-off (SIGNOFF OPEN, 25 passing, none failing)
+     - -68.4
+     - not reported
+     - -0.8 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 4,950 (48.1%)
+   * - ``ring_slow_clk``, rev B bank whole sign-off again with the slow-clock test
+     - lsu_bank rev B
+     - GDS, whole sign-off (SIGNOFF OPEN, 26 passing, none failing)
+     - -68.4
+     - not reported
+     - -0.9 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 4,950 (48.1%)
+   * - ``ring_slow_clk``, top and rev B top with the slow-clock test (netlists as in ``ring_reset_pulse``)
+     - kowhai_lsu and rev B
+     - bench (both) and coverage and mutants (rev A) pass; whole runs stopped unfinished
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 The two scratch global routes started from the second pass's clock-tree
 database and were not drawn; each global route ended with no overflow

@@ -44,7 +44,8 @@ four `ring_clk` periods (40 ns), since with a `clk` slower than about
 (`runs/ring_slow_clk.rst`, commit 811f7cb). Only comments changed in the RTL
 for it, and both tops synthesize to the same netlists as before. The
 bank's RTL did not change. All twelve bench runs pass at both levels, with
-coverage (bank 100% of lines and branches, top 99.7% and 99.0%) and mutants
+coverage (bank 100% of lines and branches, top 99.7% and 99.2% in run
+ring_slow_clk) and mutants
 (30 of 30 and 16 of 20 in control at both levels; survivors top 90, 91, 102,
 106 and bank 95, 96, 100, 108, `runs/mutants.rst`).
 
