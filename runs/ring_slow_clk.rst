@@ -177,6 +177,9 @@ bench, coverage, mutant and gate-level items ran the bench before this test
 was added, and no whole run of either top has been made with it. Rev B's
 top coverage and mutants were not run on this bench.
 
+No layout was made in this run. The routed top that these netlists belong to
+is that of run ``ring_reset_pulse``, drawn in ``kowhai_lsu_route_pulse.png``.
+
 Not checked
 -----------
 

@@ -202,6 +202,9 @@ Open (each a row in `signoff/pending`):
   up to 50.4 ns, so it would not see the limit loosened, and the pulse test
   measures the bundle counting delay itself and runs at one `ring_clk`
   period (`ring_reset_test`);
+- both tops' whole sign-off runs with the slow-clock test in the bench: not
+  made, so the last whole runs of the tops are those of run ring_reset_pulse
+  on the same netlists (`runs/ring_slow_clk.rst`, commit 92adb5b);
 - the hand-off views from `make handoff` in one invocation (`handoff_views`);
 - `make signoff` from an empty build folder within about five and a half
   hours, and release 1.0.
